@@ -1,0 +1,91 @@
+.. ===========================================================================
+.. design_review.rst  review findings on the plan and their cover
+.. ===========================================================================
+
+==========================
+Hawkweed-ECS design review
+==========================
+
+The plan was reviewed twice against the statement of work by readers who had
+no part in it. Each finding below is a failing case worked through the plan,
+with the fix taken into the specification and the test or run that covers
+it. Bench runs are named by their ``+test`` argument. No finding eased a
+requirement.
+
+1. First review
+===============
+
+The first review worked ordinary operation, limits and mode changes, and the
+budgets through the plan.
+
+.. table:: First review
+
+   =====  ========  ==================================================  ==================================================  ===========================================
+   Id     Severity  Failing case                                        Fix                                                 Cover
+   =====  ========  ==================================================  ==================================================  ===========================================
+   DR-1   high      A queue entry merged 12 edges measured at trim      Samples of different applied trims are never        ``step`` (constant error, gains 1 and 0.5,
+                    128 (residual +10) with 4 at 118 and kept the       combined: queues merge on context and trim, and a   every trim compared with the model),
+                    newest trim, writing 110 where 118 was due, and     bank half tags its samples with the trim's low      ``bank`` (tag discard)
+                    the loop settled into a 1 LSB limit cycle.          bits (see R2-4 for the final word format).
+   DR-2   high      The collision rule looked at the previous edge's    Each write is compared with the word that port A    ``grid`` (V,V,W / W,V / V,W,W / X,Y,W with
+                    read, so a write to W held from X,Y,W landed on     samples on the same edge. Write at once if it       writes at every offset), grid wrapper
+                    the edge where port A read W.                       differs, write with substitution if the previous    assertion in every run
+                                                                        edge read the same word, else wait one cycle.
+   DR-3   high      With channel 1 idle, bank 0 popped channel 0's      A two-entry write buffer per grid merges the        ``grid`` (one channel of a pair idle),
+                    rise and fall queues back to back, and a held       halves of one word into one masked write, and an    ``workload``
+                    write and the next one met on one edge of port B.   unblocked entry goes first.
+   DR-4   high      A core reset alone after an odd number of           Each domain takes the other's reset as a            ``reset_core``, ``reset_fab``
+                    transfers left the fabric's toggle at 1, so the     synchronized level and clears its half of the
+                    last transfer ran again. A fabric reset alone       bridge with it. AHB answers ERROR while the core
+                    made a spurious access to address 0.                is in reset.
+   DR-5   high      A commanded clear blanked ``vec_out`` for 512       Only ``core_rst_n`` blanks ``vec_out``. During a    ``clear``
+                    cycles and answered the status poll with ERROR,     clear the vector bus runs, register accesses
+                    and old queue entries popped into the cleared       complete, memory accesses get ERROR, the trims
+                    bank.                                               drive 0x80 and every queue and pipeline is
+                                                                        flushed.
+   DR-6   medium    The 8 bundles after a reset or clear met the        A valid bit travels with the delayed context and    ``reset_core``, ``clear``
+                    delay line's reset value and added up to 64 edges   is clear for contexts presented in reset or while
+                    per channel to context 0 under a trim of 0.         clearing.
+   DR-7   high      Rotated SRAMs have their Metal4 supply bars         Each macro gets its own TopMetal1 straps across     power grid check of the flow, sign-off
+                    parallel to Metal5, so Metal5 straps never          every bar, joined by stacked Via4 and TopVia1.      ``grid`` and ``ir``
+                    crossed them and all 12 macros were unpowered.
+   DR-8   medium    A slot's south half held only lanes and input       Each slot uses the full height, with queues,        floorplan check (slot utilization after
+                    registers at 62%, leaving no room for queues,       context delay and registers in the north half       global placement)
+                    context delay and registers.                        beside the bank.
+   DR-9   medium    An 80 um input strip held 232 scan flops, 248 port  The strip is about 110 um high and the grids sit    density map after clock tree and repair
+                    buffers and 31 leaf clock buffers at 69% before     30 um higher. The trim latency is unchanged.
+                    repair and hold buffers.
+   DR-10  medium    The kit's behavioural SRAM model returns old data   Both SRAM wrappers assert that no unguarded         wrapper assertions in every run
+                    on a same-edge read and write, so a collision bug   same-word read and write share an edge.
+                    passes every RTL simulation.
+   =====  ========  ==================================================  ==================================================  ===========================================
+
+2. Second review
+================
+
+The second review read the revised plan and the requirements. Its cases were
+run on the design where it was built.
+
+.. table:: Second review
+
+   =====  ========  ==================================================  ==================================================  ===========================================
+   Id     Severity  Failing case                                        Fix                                                 Cover
+   =====  ========  ==================================================  ==================================================  ===========================================
+   R2-1   high      An asynchronous fabric reset cleared the held       Address, data and direction registers have no       sign-off ``crossings`` (qualified data,
+                    address and data while the core used them, so a     reset. Each domain takes the other's reset only     synchronizer structure), ``reset_fab``,
+                    write strobe could meet a half-cleared address.     as a synchronized, stretched level used as a        ``reset_core``. The asynchronous window
+                    A core reset changed ``ahb_hreadyout`` between      synchronous clear, and toggles pass one more        itself cannot be shown in RTL
+                    fabric edges.                                       synchronizer stage than that level.                 simulation.
+   R2-2   high      With one channel of a pair active and every pop     After 16 cycles of waiting the bank stops popping   ``starve``
+                    triggering, the write buffer never emptied, so an   until the buffer is empty and the AHB access has
+                    AHB grid access waited for ever.                    been made.
+   R2-3   high      After a fabric reset the answer of an abandoned     After a fabric reset the core half marks the        ``reset_fab`` (slow grid read in flight)
+                    grid read was returned as the answer to the next    outstanding access for discard, suppresses its
+                    read.                                               acknowledge and takes no new request until it has
+                                                                        finished.
+   R2-4   high      Rounding the scaled residual per bundle gave 128    Queues and banks store unscaled residual sums, and  ``step`` (the case in one bundle and one
+                    for gain 1/4 and residuals {1,1,1,1,1,5,5,5} one    the gain and rounding are applied once to the       per cycle), model unit check
+                    per cycle, where 127 is due and is obtained when    total. Samples of another trim are discarded by
+                    they arrive in one bundle.                          tag, with the limit that a change by a multiple
+                                                                        of 4 is not detected.
+   =====  ========  ==================================================  ==================================================  ===========================================
