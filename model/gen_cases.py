@@ -1,0 +1,670 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# gen_cases.py      directed and random cases for the testbench
+# ===========================================================================
+
+import argparse
+import os
+import random
+import sys
+
+from caseio import pack_inputs, pack_outputs
+from ecs import (ACCEPT, BANKS, CHANNELS, CTRL, CTRL_RESET, DROP_FALL, DROP_RISE, EDGE_DELAY,
+                 FALL, GAIN, ID, LANES, OFFSET, OKAY, REJECT, RISE, STATUS, THRESH, UPDATES,
+                 Core, Inputs, bank_address, channel_address, commits_address,
+                 discard_address, grid_address)
+
+IDLE_BEFORE = 24
+IDLE_AFTER = 300
+TIME_MAX = 8191
+VECTOR_BITS = 320
+
+DEFAULT_OUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+
+# ===========================================================================
+# case builder
+# ===========================================================================
+
+class CaseBuilder:
+    """Runs the model one cycle per line and keeps the lines of one case."""
+
+    def __init__(self, name, writes=(), seed=1):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.writes = list(writes)
+        if all(address != CTRL for address, _ in self.writes):
+            self.writes.insert(0, (CTRL, CTRL_RESET))
+        self.core = Core()
+        self.core.power_on()
+        for address, data in self.writes:
+            assert self.core.write(address, data) == OKAY, "cfg write %04X" % address
+        self.ctx_trace = []
+        self.trim_trace = []
+        for _ in range(IDLE_BEFORE):
+            self._step(Inputs())
+        self.start_events = self.core.events.copy()
+        self.first_cycle = self.core.cycle
+        self.lines_in = []
+        self.lines_out = []
+        self.contexts = [{0} for _ in range(CHANNELS)]
+
+    @property
+    def now(self):
+        """Index of the next traffic line."""
+        return len(self.lines_in)
+
+    def _step(self, inputs):
+        outputs = self.core.step(inputs)
+        self.ctx_trace.append(list(inputs.ctx))
+        self.trim_trace.append(list(zip(outputs.rise, outputs.fall)))
+        return outputs
+
+    def paired(self, channel):
+        """Context and applied trims of a bundle that is presented in this cycle."""
+        position = len(self.ctx_trace)
+        ctx = self.ctx_trace[position - EDGE_DELAY][channel]
+        rise, fall = self.trim_trace[position - EDGE_DELAY + 3][channel]
+        return ctx, rise, fall
+
+    def applied(self, channel, polarity):
+        _, rise, fall = self.paired(channel)
+        return fall if polarity == FALL else rise
+
+    def times(self, channel, lane, residual):
+        """Programmed and measured times that give this residual on the lane."""
+        offset = self.core.registers.lane_offset(channel, lane)
+        shift = residual + offset
+        low = max(0, -shift)
+        high = min(TIME_MAX, TIME_MAX - shift)
+        assert low <= high, "residual %d out of reach" % residual
+        prog = self.rng.randint(max(low, min(high, 400)), min(high, max(low, 7800)))
+        return prog + shift, prog
+
+    def cycle(self, ctx, edges=(), vec=None):
+        """One line. An edge is (channel, lane, polarity, residual) or
+        (channel, lane, polarity, meas, prog)."""
+        inputs = Inputs(ctx=ctx)
+        for edge in edges:
+            channel, lane, polarity = edge[:3]
+            index = channel * LANES + lane
+            if len(edge) == 4:
+                meas, prog = self.times(channel, lane, edge[3])
+            else:
+                meas, prog = edge[3], edge[4]
+            assert not inputs.valid[index], "lane %d.%d driven twice" % (channel, lane)
+            inputs.valid[index] = 1
+            inputs.pol[index] = polarity
+            inputs.meas[index] = meas
+            inputs.prog[index] = prog
+        inputs.vec = self.rng.getrandbits(VECTOR_BITS) if vec is None else vec
+        outputs = self._step(inputs)
+        self.lines_in.append(pack_inputs(inputs))
+        self.lines_out.append(pack_outputs(outputs))
+        for channel in range(CHANNELS):
+            self.contexts[channel].add(ctx[channel])
+        return outputs
+
+    def events(self):
+        events = self.core.events.copy()
+        events.subtract(self.start_events)
+        return +events
+
+    def finish(self, memory_only=False, extra=()):
+        for _ in range(IDLE_AFTER):
+            self._step(Inputs())
+
+        addresses = [] if memory_only else register_addresses()
+        for channel in range(CHANNELS):
+            for ctx in sorted(self.contexts[channel]):
+                addresses.append(grid_address(channel, ctx))
+        for bank in range(BANKS):
+            words = set()
+            for half in range(2):
+                for ctx in self.contexts[2 * bank + half]:
+                    words.add((half << 8) | ctx)
+            addresses.extend(bank_address(bank, word) for word in sorted(words))
+        addresses.extend(extra)
+        self.reads = [(address, self.core.read(address)) for address in addresses]
+
+    def grid_word(self, channel, ctx):
+        return dict(self.reads)[grid_address(channel, ctx)]
+
+    def save(self, folder):
+        base = os.path.join(folder, self.name)
+        with open(base + ".cfg", "w") as handle:
+            handle.writelines("W %04X %08X\n" % (address, data) for address, data in self.writes)
+        with open(base + ".in.hex", "w") as handle:
+            handle.writelines(line + "\n" for line in self.lines_in)
+        with open(base + ".out.hex", "w") as handle:
+            handle.writelines(line + "\n" for line in self.lines_out)
+        with open(base + ".end", "w") as handle:
+            handle.writelines("R %04X %08X\n" % (address, data) for address, data in self.reads)
+        return sum(os.path.getsize(base + suffix)
+                   for suffix in (".cfg", ".in.hex", ".out.hex", ".end"))
+
+
+def register_addresses():
+    addresses = [CTRL, STATUS, ID]
+    addresses += [commits_address(bank) for bank in range(BANKS)]
+    addresses += [discard_address(bank) for bank in range(BANKS)]
+    for channel in range(CHANNELS):
+        for offset in (GAIN, THRESH, UPDATES, DROP_RISE, DROP_FALL):
+            addresses.append(channel_address(channel, offset))
+        for base in (OFFSET, ACCEPT, REJECT):
+            addresses += [channel_address(channel, base, lane) for lane in range(LANES)]
+    return addresses
+
+
+def gain_writes(gains):
+    return [(channel_address(channel, GAIN), gain) for channel, gain in gains.items()]
+
+
+def require(case, events, minimum):
+    """Fail the generator when a directed case misses what it was written for."""
+    missing = ["%s (%d < %d)" % (name, events[name], count)
+               for name, count in minimum.items() if events[name] < count]
+    if missing:
+        raise SystemExit("%s: not exercised: %s" % (case.name, ", ".join(missing)))
+
+
+class Runs:
+    """Per channel context that changes after a random run length."""
+
+    def __init__(self, rng, choices, longest):
+        self.rng = rng
+        self.choices = choices
+        self.longest = longest
+        self.current = [rng.choice(options) for options in choices]
+        self.left = [0] * len(choices)
+
+    def next(self):
+        for channel, options in enumerate(self.choices):
+            if self.left[channel] == 0:
+                self.current[channel] = self.rng.choice(options)
+                self.left[channel] = self.rng.randint(1, self.longest)
+            self.left[channel] -= 1
+        return list(self.current)
+
+
+def pin_residual(case, channel, polarity, error):
+    """Residual of an edge whose pin is late by error ps at trim 0x80.
+
+    One trim code moves the edge by 1 ps, so a GAIN of 64 cancels the error
+    in one update.
+    """
+    return error + case.applied(channel, polarity) - 0x80
+
+
+# ===========================================================================
+# step response and grouping
+# ===========================================================================
+
+def case_step():
+    gains = {channel: 64 if channel < 4 else 32 for channel in range(CHANNELS)}
+    case = CaseBuilder("step", gain_writes(gains), seed=11)
+    rng = case.rng
+    contexts = [[0x08 + channel, 0x29 + channel, 0xC4 + channel] for channel in range(CHANNELS)]
+    magnitudes = [24, -17, 40, -33, 9, -50, 31, -6, 45]
+    error = {}
+    for channel in range(CHANNELS):
+        for slot, ctx in enumerate(contexts[channel]):
+            for polarity in (RISE, FALL):
+                error[channel, ctx, polarity] = magnitudes[(3 * channel + 2 * slot + polarity) % 9]
+    runs = Runs(rng, contexts, 4)
+    step_at = 60
+
+    for cycle in range(1500):
+        edges = []
+        for channel in range(CHANNELS):
+            ctx, _, _ = case.paired(channel)
+            for lane in range(4):
+                polarity = lane & 1
+                size = error.get((channel, ctx, polarity), 0) if cycle >= step_at + EDGE_DELAY else 0
+                noise = rng.choice((0, 0, 0, 1, -1))
+                edges.append((channel, lane, polarity,
+                              pin_residual(case, channel, polarity, size) + noise))
+        case.cycle(runs.next(), edges)
+    case.finish()
+
+    for (channel, ctx, polarity), size in error.items():
+        if channel < 4:
+            trim = (case.grid_word(channel, ctx) >> (8 * polarity)) & 0xFF
+            assert abs(trim - (0x80 - size)) <= 1, "step: channel %d ctx %02X settled at %d" % (
+                channel, ctx, trim)
+    require(case, case.events(), {"bank.trigger": 500, "bank.discard": 10})
+    return case
+
+
+GROUP_RESIDUALS = [1, 5, 1, 1, 5, 1, 5, 1]
+
+
+def case_step_group():
+    gains = {channel: 16 for channel in range(CHANNELS)}
+    case = CaseBuilder("step_group", gain_writes(gains), seed=12)
+    rng = case.rng
+    targets = {0: 0x21, 2: 0x22, 4: 0x23, 6: 0x24}
+    busy = [0x70 + index for index in range(12)]
+
+    for cycle in range(120):
+        ctx = [0] * CHANNELS
+        for channel, target in targets.items():
+            ctx[channel] = target if cycle < 24 else 0
+        ctx[7] = busy[cycle % len(busy)]
+        edges = []
+        offset = cycle - EDGE_DELAY
+
+        # one bundle of eight
+        if offset == 0:
+            edges += [(0, lane, RISE, residual) for lane, residual in enumerate(sorted(GROUP_RESIDUALS))]
+
+        # one edge per cycle
+        if 0 <= offset < 8:
+            edges.append((2, offset, RISE, GROUP_RESIDUALS[offset]))
+
+        # three then five, stored in the bank between them
+        if offset == 0:
+            edges += [(4, lane, RISE, residual) for lane, residual in enumerate((1, 1, 5))]
+        if offset == 12:
+            edges += [(4, lane, RISE, residual) for lane, residual in enumerate((1, 1, 1, 5, 5))]
+
+        # one edge per cycle into a queue that backs up behind channel 7
+        if 0 <= offset < 8:
+            edges.append((6, 7 - offset, RISE, GROUP_RESIDUALS[offset]))
+        if 0 <= offset < 24:
+            for lane in range(4):
+                edges.append((7, lane, lane & 1, rng.randint(-3, 3)))
+        case.cycle(ctx, edges)
+    case.finish()
+
+    for channel, target in targets.items():
+        word = case.grid_word(channel, target)
+        assert word == 0x807F, "step_group: channel %d reads %04X" % (channel, word)
+    require(case, case.events(), {"queue.merge": 2, "queue.meets_pop": 6})
+    return case
+
+
+# ===========================================================================
+# grid collisions
+# ===========================================================================
+
+PATTERNS = [("V", "V", "W"), ("W", "V"), ("V", "W", "W"), ("X", "Y", "W")]
+EXPERIMENT_SPAN = 32
+WRITE_AFTER = 24
+
+
+def case_grid():
+    case = CaseBuilder("grid", seed=13)
+    rng = case.rng
+    symbols = {"V": 0x11, "X": 0x12, "Y": 0x13}
+    filler = 0x10
+
+    experiments = []
+    for pattern in PATTERNS:
+        for offset in range(-1, len(pattern) + 1):
+            for variant in ("rise", "fall", "both"):
+                experiments.append((pattern, offset, variant))
+
+    plan_ctx = {}
+    plan_edges = {}
+    nominal = []
+    length = 0
+    for number, (pattern, offset, variant) in enumerate(experiments):
+        channel = number % 6
+        slot = number // 6
+        start = 4 + slot * EXPERIMENT_SPAN + (3 if channel & 1 else 0)
+        word = 0x40 + slot
+        plan_ctx[channel, start] = word
+        plan_ctx[channel, start + 1] = word
+
+        first = start + EDGE_DELAY
+        if variant in ("rise", "both"):
+            plan_edges.setdefault(first, []).extend((channel, lane, RISE, 3) for lane in range(8))
+        if variant == "fall":
+            plan_edges.setdefault(first, []).extend((channel, lane, FALL, -4) for lane in range(8))
+        if variant == "both":
+            plan_edges.setdefault(first + 1, []).extend((channel, lane, FALL, -4) for lane in range(8))
+
+        write = start + WRITE_AFTER
+        base = write - offset
+        names = dict(symbols, W=word)
+        for index, symbol in enumerate(pattern):
+            plan_ctx[channel, base + index - 1] = names[symbol]
+        plan_ctx[channel, write + 6] = word
+        nominal.append((channel, word, write, pattern, offset, variant))
+        length = max(length, start + EXPERIMENT_SPAN + 8)
+
+    # channel 6 alone on bank 3, channel 7 idle
+    errors = {(ctx, polarity): rng.randint(-30, 30)
+              for ctx in (0x60, 0x61, 0x62) for polarity in (RISE, FALL)}
+    runs = Runs(rng, [[0x60, 0x61, 0x62]], 3)
+
+    for cycle in range(length):
+        ctx = [plan_ctx.get((channel, cycle), filler) for channel in range(6)]
+        ctx += runs.next() + [0]
+        edges = list(plan_edges.get(cycle, ()))
+        paired = case.paired(6)[0]
+        for lane in range(8):
+            polarity = RISE if lane < 4 else FALL
+            size = errors.get((paired, polarity), 0)
+            edges.append((6, lane, polarity, pin_residual(case, 6, polarity, size) + rng.randint(-2, 2)))
+        case.cycle(ctx, edges)
+    case.finish()
+
+    # where each first write landed against its nominal edge
+    outcomes = set()
+    for channel, word, write, pattern, offset, variant in nominal:
+        landed = [(entry[0] - case.first_cycle, entry[4]) for entry in case.core.grids[channel].log
+                  if entry[1] == word and entry[0] - case.first_cycle >= write - 2]
+        assert landed, "grid: no write to %02X on channel %d" % (word, channel)
+        cycle, substituted = landed[0]
+        assert cycle in (write, write + 1), "grid: write %d cycles late" % (cycle - write)
+        outcomes.add(("".join(pattern), offset,
+                      "substituted" if substituted else ("deferred" if cycle > write else "direct")))
+    kinds = {outcome[2] for outcome in outcomes}
+    assert kinds == {"direct", "deferred", "substituted"}, kinds
+    require(case, case.events(), {"grid.defer": 20, "grid.substitute": 10, "grid.buffer_merge": 5,
+                                  "grid.buffer_two": 5, "bank.rise_fall_back_to_back": 100})
+    case.outcomes = outcomes
+    return case
+
+
+# ===========================================================================
+# merge queues
+# ===========================================================================
+
+def case_queue():
+    case = CaseBuilder("queue", seed=14)
+    rng = case.rng
+    distinct = [0x80 + index for index in range(40)]
+    steady = 0x33
+
+    for cycle in range(320):
+        ctx = [0] * CHANNELS
+        edges = []
+
+        # bank 0: four records a cycle, never mergeable
+        if cycle < 160:
+            ctx[0] = distinct[cycle % 40]
+            ctx[1] = distinct[(cycle + 20) % 40]
+        for channel in (0, 1):
+            if EDGE_DELAY <= cycle < 160 + EDGE_DELAY:
+                for lane in range(4):
+                    edges.append((channel, lane, lane & 1, rng.randint(-5, 5)))
+
+        # bank 1: channel 3 and the fall queue of channel 2 keep the pops
+        # round robin, so the rise queue of channel 2 backs up and merges
+        if cycle < 200:
+            ctx[3] = distinct[(cycle * 7) % 40]
+            ctx[2] = distinct[cycle % 40] if cycle % 40 < 8 else steady
+        if EDGE_DELAY <= cycle < 200 + EDGE_DELAY:
+            for lane in range(2):
+                edges.append((3, lane, lane & 1, rng.randint(-5, 5)))
+            paired = case.paired(2)[0]
+            count = 7 if paired == steady else 2
+            edges += [(2, lane, RISE, 0) for lane in range(count)]
+            edges.append((2, 7, FALL, rng.randint(-5, 5)))
+
+        # bank 2: each record meets the entry that is being popped
+        if cycle < 100:
+            ctx[4] = 0x44
+        if EDGE_DELAY <= cycle < 100 + EDGE_DELAY:
+            edges.append((4, cycle % 8, RISE, 1))
+
+        # bank 3: mixed merges and drops
+        if cycle < 240:
+            ctx[6] = rng.choice((0x55, 0x56, 0x57))
+            ctx[7] = rng.choice((0x58, 0x59))
+        if EDGE_DELAY <= cycle < 240 + EDGE_DELAY:
+            for channel in (6, 7):
+                for lane in range(rng.randint(0, 8)):
+                    edges.append((channel, lane, rng.randint(0, 1), rng.randint(-20, 20)))
+        case.cycle(ctx, edges)
+    case.finish()
+    require(case, case.events(), {"queue.drop": 100, "queue.drop_while_pop": 10,
+                                  "queue.merge_to_limit": 1, "queue.limit": 1,
+                                  "queue.meets_pop": 50})
+    return case
+
+
+# ===========================================================================
+# bank forwarding and the tag rule
+# ===========================================================================
+
+def case_bank():
+    case = CaseBuilder("bank", seed=15)
+    plan_ctx = {}
+    plan_edges = {}
+    length = 0
+
+    experiments = [(distance, same) for distance in (1, 2, 3, 4) for same in (True, False)]
+    experiments += [(distance, None) for distance in (1, 2, 3, 4)]
+    for number, (distance, same) in enumerate(experiments):
+        bank = number % 4
+        channel = 2 * bank + (number // 4) % 2
+        start = 4 + (number // 4) * 40
+        ctx = 0x90 + number
+        for cycle in range(start, start + 2 * distance + 2):
+            plan_ctx[channel, cycle] = ctx
+        first = start + EDGE_DELAY
+        if same is None:
+            # both halves in one bundle, then again at the distance
+            for when in (first, first + distance):
+                plan_edges.setdefault(when, []).extend(
+                    [(channel, lane, lane & 1, 2 - lane) for lane in range(8)])
+        else:
+            second = RISE if same else FALL
+            plan_edges.setdefault(first, []).extend((channel, lane, RISE, 6) for lane in range(3))
+            plan_edges.setdefault(first + distance, []).extend(
+                (channel, lane, second, -3) for lane in range(3))
+            plan_edges.setdefault(first + 2 * distance, []).extend(
+                (channel, lane, RISE, 9) for lane in range(5))
+        length = max(length, start + 40)
+
+    # tag rule: samples stored under 0x80 meet samples under the new trim
+    start = length
+    for number, (first_residual, channel) in enumerate(((3, 0), (4, 2), (-2, 4), (7, 6))):
+        ctx = 0xB0 + number
+        for cycle in range(start, start + 60):
+            plan_ctx[channel, cycle] = ctx
+        plan_edges.setdefault(start + EDGE_DELAY, []).extend(
+            (channel, lane, RISE, first_residual) for lane in range(8))
+        plan_edges.setdefault(start + EDGE_DELAY + 2, []).extend(
+            (channel, lane, RISE, 1) for lane in range(3))
+        plan_edges.setdefault(start + 50, []).extend((channel, lane, RISE, -1) for lane in range(2))
+    length = start + 80
+
+    for cycle in range(length):
+        ctx = [plan_ctx.get((channel, cycle), 0) for channel in range(CHANNELS)]
+        case.cycle(ctx, plan_edges.get(cycle, ()))
+    case.finish()
+
+    events = case.events()
+    minimum = {"bank.distance%d.%s" % (distance, kind): 1
+               for distance in (1, 2, 3, 4) for kind in ("same", "other")}
+    minimum.update({"bank.discard": 3, "bank.read_suppressed": 1})
+    require(case, events, minimum)
+    return case
+
+
+# ===========================================================================
+# saturation, thresholds and offsets
+# ===========================================================================
+
+def case_sat():
+    offsets4 = [-4096, 4095, -1, 1, 100, -100, 2000, -2000]
+    writes = [
+        (CTRL, CTRL_RESET & ~(1 << (8 + 5))),
+        (channel_address(1, GAIN), 255),
+        (channel_address(2, THRESH), 40),
+        (channel_address(3, THRESH), 0),
+        (channel_address(6, GAIN), 0),
+        (channel_address(7, GAIN), 200),
+        (channel_address(1, OFFSET, 3), (-4096) & 0x1FFF),
+        (channel_address(1, OFFSET, 7), 4095),
+        (grid_address(0, 0x05), 0xFD02),
+        (grid_address(7, 0x07), 0xF0F0),
+    ]
+    writes += [(channel_address(4, OFFSET, lane), value & 0x1FFF) for lane, value in enumerate(offsets4)]
+    case = CaseBuilder("sat", writes, seed=16)
+    rng = case.rng
+    thresholds = [-41, -40, -39, 0, 39, 40, 41, 200]
+    edge_of_range = [-129, -128, -127, 126, 127, 128]
+
+    for cycle in range(400):
+        active = cycle < 300
+        ctx = [0x05, rng.choice((0x20, 0x21)), 0x30 + cycle % 3, 0x31, 0x40 + cycle % 2,
+               0x50, 0x60, 0x07] if active else [0] * CHANNELS
+        edges = []
+        if EDGE_DELAY <= cycle < 300 + EDGE_DELAY:
+            # trims run into 0 and 255
+            edges += [(0, lane, RISE, 100) for lane in range(4)]
+            edges += [(0, lane, FALL, -100) for lane in range(4, 8)]
+
+            # full-scale residuals at GAIN 255
+            edges += [(1, 0, RISE, 127), (1, 1, RISE, 128), (1, 2, RISE, 5000),
+                      (1, 3, RISE, 8191, 0), (1, 4, FALL, -128), (1, 5, FALL, -129),
+                      (1, 6, FALL, -5000), (1, 7, FALL, 0, 8191)]
+
+            # threshold 40 and threshold 0
+            for lane in range(8):
+                edges.append((2, lane, rng.randint(0, 1), thresholds[(lane + cycle) % 8]))
+                edges.append((3, lane, rng.randint(0, 1), rng.choice((0, 0, 1, -1))))
+
+            # lane offsets and residual saturation
+            for lane in range(8):
+                edges.append((4, lane, lane & 1, rng.choice(edge_of_range)))
+
+            # disabled channel, zero gain, high gain toward 255
+            edges += [(5, lane, lane & 1, 50) for lane in range(8)]
+            edges += [(6, lane, lane & 1, rng.randint(-60, 60)) for lane in range(8)]
+            edges += [(7, lane, lane & 1, -90) for lane in range(8)]
+        case.cycle(ctx, edges)
+    case.finish(extra=(0x0030, 0x00FC, 0x0114, 0x0900, 0x2000, 0xA000, 0xFFFC))
+
+    assert case.grid_word(0, 0x05) == 0xFF00, "sat: %04X" % case.grid_word(0, 0x05)
+    assert case.grid_word(7, 0x07) == 0xFFFF, "sat: %04X" % case.grid_word(7, 0x07)
+    assert case.grid_word(5, 0x50) == 0x8080
+    assert case.grid_word(6, 0x60) == 0x8080
+    require(case, case.events(), {"trim.floor": 5, "trim.ceiling": 5, "lane.reject": 500,
+                                  "lane.saturated": 500, "lane.at_thresh": 100})
+    return case
+
+
+# ===========================================================================
+# sustained full rate
+# ===========================================================================
+
+def case_workload():
+    case = CaseBuilder("workload", seed=17)
+    rng = case.rng
+    contexts = [[0x10 * channel + index for index in range(3)] for channel in range(CHANNELS)]
+    error = {(channel, ctx, polarity): rng.randint(-40, 40)
+             for channel in range(CHANNELS) for ctx in contexts[channel] for polarity in (RISE, FALL)}
+    runs = Runs(rng, contexts, 8)
+
+    for cycle in range(2000):
+        edges = []
+        for channel in range(CHANNELS):
+            ctx = case.paired(channel)[0]
+            for lane in range(LANES):
+                polarity = rng.randint(0, 1)
+                size = error.get((channel, ctx, polarity), 0)
+                edges.append((channel, lane, polarity,
+                              pin_residual(case, channel, polarity, size) + rng.randint(-3, 3)))
+        case.cycle(runs.next(), edges)
+    case.finish(memory_only=True)
+    require(case, case.events(), {"queue.merge": 10000, "grid.write": 1000})
+    return case
+
+
+# ===========================================================================
+# random traffic
+# ===========================================================================
+
+def case_random(name, seed, cycles):
+    rng = random.Random(seed)
+    enable = 0xFF & ~(1 << rng.randrange(CHANNELS)) if rng.random() < 0.5 else 0xFF
+    writes = [(CTRL, (enable << 8) | 0x2)]
+    for channel in range(CHANNELS):
+        writes.append((channel_address(channel, GAIN), rng.choice((0, 8, 16, 32, 48, 64, 64, 96, 200, 255))))
+        writes.append((channel_address(channel, THRESH), rng.choice((0x3FFF, 0x3FFF, 300, 60, 20))))
+        for lane in range(LANES):
+            if rng.random() < 0.5:
+                writes.append((channel_address(channel, OFFSET, lane), rng.randint(-60, 60) & 0x1FFF))
+    contexts = [rng.sample(range(256), rng.randint(1, 12)) for _ in range(CHANNELS)]
+    for channel in range(CHANNELS):
+        if rng.random() < 0.5:
+            ctx = rng.choice(contexts[channel])
+            writes.append((grid_address(channel, ctx), rng.getrandbits(16)))
+    case = CaseBuilder(name, writes, seed=seed + 1)
+
+    density = [rng.random() for _ in range(CHANNELS)]
+    error = {}
+    runs = Runs(rng, contexts, 10)
+    for cycle in range(cycles):
+        edges = []
+        for channel in range(CHANNELS):
+            ctx = case.paired(channel)[0]
+            for lane in range(LANES):
+                if rng.random() >= density[channel]:
+                    continue
+                polarity = rng.randint(0, 1)
+                key = (channel, ctx, polarity)
+                if key not in error:
+                    error[key] = rng.randint(-60, 60)
+                noise = rng.randint(-20, 20) if rng.random() < 0.1 else rng.randint(-2, 2)
+                if rng.random() < 0.01:
+                    noise = rng.randint(-600, 600)
+                residual = pin_residual(case, channel, polarity, error[key]) + noise
+                edges.append((channel, lane, polarity, residual))
+        case.cycle(runs.next(), edges)
+    case.finish()
+    return case
+
+
+# ===========================================================================
+# main
+# ===========================================================================
+
+CASES = {
+    "step": case_step,
+    "step_group": case_step_group,
+    "grid": case_grid,
+    "queue": case_queue,
+    "bank": case_bank,
+    "sat": case_sat,
+    "workload": case_workload,
+    "random_a": lambda: case_random("random_a", 101, 2500),
+    "random_b": lambda: case_random("random_b", 202, 2500),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the model.")
+    parser.add_argument("names", nargs="*", help="cases to write (all by default)")
+    parser.add_argument("--out", default=DEFAULT_OUT, help="case folder")
+    parser.add_argument("--events", action="store_true", help="list the model events of each case")
+    args = parser.parse_args()
+
+    names = args.names or list(CASES)
+    unknown = [name for name in names if name not in CASES]
+    if unknown:
+        parser.error("unknown case: " + ", ".join(unknown))
+    os.makedirs(args.out, exist_ok=True)
+
+    total = 0
+    for name in names:
+        case = CASES[name]()
+        size = case.save(args.out)
+        total += size
+        print("%-11s %5d cycles %5d reads %8d bytes" % (name, case.now, len(case.reads), size))
+        if args.events:
+            for event, count in sorted(case.events().items()):
+                print("    %-30s %7d" % (event, count))
+    print("%-11s %29d bytes" % ("total", total))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
