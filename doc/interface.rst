@@ -390,8 +390,9 @@ acknowledge toggle back. Address, data and direction are held in registers
 without reset from before the request toggles until the answer returns. Each
 domain takes the other's reset as a synchronized level and uses it only as a
 synchronous clear of its own half of the bridge. The core's reset is
-stretched to at least 8 core cycles so that the fabric domain always samples
-it, and each toggle passes a synchronizer one stage longer than the
+stretched by 16 core cycles after its release so that the fabric domain
+always samples it, and AHB transfers get ERROR until the fabric domain has
+seen the release, and each toggle passes a synchronizer one stage longer than the
 synchronizer of the other domain's reset, so a toggle that a reset changes is
 never seen before that reset.
 
@@ -454,8 +455,8 @@ All flip-flops are scan flip-flops in chains of at most 1,000, 23 on
 ``core_clk`` and 1 on ``fab_clk``, from ``scan_in[i]`` to ``scan_out[i]``.
 In shift mode (``scan_en`` = 1, ``scan_mode`` = 1) both clocks run at 25 MHz.
 ``scan_mode`` bypasses the reset synchronizers, so each register's reset
-follows its reset port, and it forces every clock gate open through its test
-enable. Scan ports have a 10 ns input and output budget at 25 MHz.
+follows its reset port, and ``scan_en`` forces every clock gate open through
+its test enable. Scan ports have a 10 ns input and output budget at 25 MHz.
 
 12. Order of requests that meet
 ===============================

@@ -37,8 +37,11 @@ of their own domain, which ``scan_mode`` bypasses.
 
 Each domain takes the other's reset only as a synchronized level and uses it
 as a synchronous clear of its own half of the bridge. The core's level is
-stretched to 8 core cycles so that the 20 ns fabric clock always samples it
-(8 x 7.692 = 61.5 ns, three fabric periods). The request and acknowledge
+stretched to 16 core cycles (123 ns). The fabric clock then always samples
+it, and the fabric half has cleared its request toggle, and that value has
+passed the core's toggle synchronizer (at most 111 ns at 50 MHz), before the
+core half accepts requests again. AHB transfers get ERROR for up to about
+200 ns after a core reset is released. The request and acknowledge
 toggles pass three-stage synchronizers, one stage more than the reset levels,
 so that a toggle which a reset clears is never seen before that reset. The
 address, data and direction registers of a transfer have no reset, so a reset

@@ -1,0 +1,19 @@
+// ===========================================================================
+// ecs_clock_gate.sv      clock gate wrapper
+// ===========================================================================
+
+module ecs_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 icg (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
