@@ -1,0 +1,46 @@
+# ===========================================================================
+# func.sdc      functional mode constraints of hawkweed_ecs
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+
+create_clock -name core_clk -period 7.692 [get_ports core_clk]
+create_clock -name fab_clk  -period 20.0  [get_ports fab_clk]
+
+# ---------------------------------------------------------------------------
+# Test controls
+# ---------------------------------------------------------------------------
+
+# Scan shift is off in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode is off, so resets pass their synchronizers.
+set_case_analysis 0 [get_ports scan_mode]
+
+source [file join [file dirname [info script]] common.sdc]
+
+# ---------------------------------------------------------------------------
+# Scan ports
+# ---------------------------------------------------------------------------
+
+# The chains carry no data here. Their ports keep the share of the period
+# that they have in shift mode (10 ns of 40 ns), so they stay timed.
+set scan_core_in  {}
+set scan_core_out {}
+for {set chain 0} {$chain < 23} {incr chain} {
+    lappend scan_core_in  {*}[get_ports "scan_in\[$chain\]"]
+    lappend scan_core_out {*}[get_ports "scan_out\[$chain\]"]
+}
+set scan_fab_in  [get_ports {scan_in[23]}]
+set scan_fab_out [get_ports {scan_out[23]}]
+
+set_input_delay  {*}$core_outside -max 1.923 $scan_core_in
+set_input_delay  {*}$core_outside -min 0.0   $scan_core_in
+set_output_delay {*}$core_outside -max 1.923 $scan_core_out
+set_output_delay {*}$core_outside -min 0.0   $scan_core_out
+
+set_input_delay  {*}$fab_outside  -max 5.0   $scan_fab_in
+set_input_delay  {*}$fab_outside  -min 0.0   $scan_fab_in
+set_output_delay {*}$fab_outside  -max 5.0   $scan_fab_out
+set_output_delay {*}$fab_outside  -min 0.0   $scan_fab_out

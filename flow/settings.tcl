@@ -1,0 +1,77 @@
+# ===========================================================================
+# settings.tcl      floorplan, grid and placement settings
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+set core_utilization      0.62
+set core_aspect           0.5
+set core_margin           10.0
+set place_site            CoreSite
+set input_strip           110.0
+set corridor_width        300.0
+set channel_slots         8
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+set bank_master           RM_IHPSG13_2P_512x32_c2_bm_bist
+set grid_master           RM_IHPSG13_2P_256x16_c2_bm_bist
+set bank_count            4
+set grid_count            8
+set bank_halo             40.0
+set grid_halo             10.0
+
+# ---------------------------------------------------------------------------
+# Pins and routing layers
+# ---------------------------------------------------------------------------
+
+set pin_layer_vertical    Metal2
+set pin_layer_horizontal  Metal3
+set signal_layer_min      Metal2
+set signal_layer_max      TopMetal1
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set rail_width            0.44
+
+# Metal5 straps lie over rails of their own net, 14 rows apart, with the
+# first ground strap centred four rows above the core's lower edge. No via
+# stack from a rail then meets a strap of the other net.
+set metal5_width          1.8
+set metal5_pitch          52.92
+set metal5_offset         14.22
+set topmetal1_width       2.2
+set topmetal1_pitch       50.4
+set topmetal1_offset      13.6
+set topmetal2_width       4.0
+set topmetal2_pitch       75.6
+set topmetal2_offset      20.0
+set macro_strap_width     2.2
+set macro_strap_pitch     15.0
+set macro_strap_offset    6.0
+set bus_drop_height       180.0
+set vector_width          320
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+set scan_flop             sg13g2_sdfrbp_1
+set scan_chains_core      23
+set scan_chains_fab       1
+set scan_chain_limit      1000
+set async_inputs          {core_rst_n fab_rst_n}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set place_density         0.60
+set place_seed            1
+set max_utilization       0.75
