@@ -14,9 +14,9 @@ create_clock -name fab_clk  -period 40.0 [get_ports fab_clk]
 # Test controls
 # ---------------------------------------------------------------------------
 
-# Every scan flop takes its scan input while shifting.
+# Every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode bypasses the reset synchronizers and opens the clock gates.
+# Test mode bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] common.sdc]
