@@ -139,3 +139,8 @@ images: $(PLACE_DB)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR)
+
+include ci.mk
+include tb/bench.mk
+include tools/sim.mk
+include tools/checks.mk

@@ -65,6 +65,7 @@
       "+test=queue",
       "+test=bank",
       "+test=sat",
+      "+test=random",
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_fab",

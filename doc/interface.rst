@@ -352,6 +352,8 @@ ERROR response takes two cycles, with ``ahb_hresp`` high in both and
 ``ahb_hreadyout`` low in the first. The number of wait states is not fixed,
 because the access crosses to ``core_clk``.
 
+The first row that matches a transfer gives its response.
+
 .. table:: Responses
 
    ===============================================  ==========================
@@ -379,7 +381,8 @@ because the access crosses to ``core_clk``.
    ===============  ==================  =======================================
 
 A bank read returns the 32-bit word through the bank pipeline, so it sees
-every earlier operation. A grid access uses bits [15:0] of the data, and a
+every earlier operation. The writes of a clear are not operations and are
+not counted in COMMITS. A grid access uses bits [15:0] of the data, and a
 grid read returns zero in bits [31:16].
 
 9.3 Clock crossing and resets of one domain

@@ -80,3 +80,15 @@ reason = "scan flip-flops and chains are inserted after the floorplan"
 # ---------------------------------------------------------------------------
 [decks]
 extra_rules = false
+
+# ---------------------------------------------------------------------------
+# Latency targets, measured by the bench at the ports
+# ---------------------------------------------------------------------------
+[[goal]]
+figure = "bench_trim_latency_cycles"
+max    = 4
+
+[[goal]]
+figure = "bench_vec_latency_cycles"
+min    = 2
+max    = 2

@@ -1,0 +1,54 @@
+# ===========================================================================
+# ci.mk         continuous integration and sign-off targets
+# ===========================================================================
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+CI_DIR         := $(BUILD)/ci
+
+# ---------------------------------------------------------------------------
+# CI steps
+# ---------------------------------------------------------------------------
+
+# Each step runs whatever failed before it, and the summary line counts them.
+CI_STEPS := model function flow early floorplan equivalence
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/*.result; \
+	for step in $(CI_STEPS); do \
+	  echo "=== ci-$$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then \
+	    echo pass > $(CI_DIR)/$$step.result; \
+	  else \
+	    echo fail > $(CI_DIR)/$$step.result; echo "ci-$$step FAILED"; \
+	  fi; \
+	done; \
+	passed=$$(grep -l pass $(CI_DIR)/*.result | wc -l); \
+	failed=$$(grep -l fail $(CI_DIR)/*.result | wc -l); \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Reference model against hand-computed values
+ci-model:
+	$(PYTHON) model/test_model.py
+
+# Lock, design, bench and mutants by the sign-off command
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+
+# The flow at full size as far as it goes
+ci-flow:
+	$(MAKE) --no-print-directory place
+
+# Constraints and taps of the placed layout
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
+
+# Floorplan and scan targets of the placed layout
+ci-floorplan: place
+	$(MAKE) --no-print-directory check-floorplan
+
+# Last netlist of the flow against the RTL
+ci-equivalence: place
+	$(MAKE) --no-print-directory eqcheck
