@@ -7,12 +7,13 @@ import argparse
 import os
 import random
 import sys
+from collections import Counter
 
 from caseio import pack_inputs, pack_outputs
 from ecs import (ACCEPT, BANKS, CHANNELS, CTRL, CTRL_RESET, DROP_FALL, DROP_RISE, EDGE_DELAY,
-                 FALL, GAIN, ID, LANES, OFFSET, OKAY, REJECT, RISE, STATUS, THRESH, UPDATES,
-                 Core, Inputs, bank_address, channel_address, commits_address,
-                 discard_address, grid_address)
+                 FALL, GAIN, ID, LANES, MERGE_LIMIT, OFFSET, OKAY, QUEUE_DEPTH, REJECT, RISE,
+                 STATUS, THRESH, UPDATES, Core, Inputs, MergeQueue, bank_address,
+                 channel_address, commits_address, discard_address, grid_address)
 
 IDLE_BEFORE = 24
 IDLE_AFTER = 300
@@ -293,8 +294,14 @@ EXPERIMENT_SPAN = 32
 WRITE_AFTER = 24
 
 
+def zero_word(channel):
+    """Grid word 0 of a channel, with neither trim at 0x80."""
+    return ((0x47 + 0x0B * channel) << 8) | (0xB5 - 0x07 * channel)
+
+
 def case_grid():
-    case = CaseBuilder("grid", seed=13)
+    writes = [(grid_address(channel, 0), zero_word(channel)) for channel in range(CHANNELS)]
+    case = CaseBuilder("grid", writes, seed=13)
     rng = case.rng
     symbols = {"V": 0x11, "X": 0x12, "Y": 0x13}
     filler = 0x10
@@ -347,8 +354,18 @@ def case_grid():
         for lane in range(8):
             polarity = RISE if lane < 4 else FALL
             size = errors.get((paired, polarity), 0)
-            edges.append((6, lane, polarity, pin_residual(case, 6, polarity, size) + rng.randint(-2, 2)))
+            residual = pin_residual(case, 6, polarity, size) + rng.randint(-2, 2)
+            # word 0 keeps its written trims
+            if paired != 0:
+                edges.append((6, lane, polarity, residual))
         case.cycle(ctx, edges)
+
+    # word 0 read on every edge with no port B traffic, so nothing substitutes
+    for cycle in range(16):
+        outputs = case.cycle([0] * CHANNELS)
+        if cycle >= 4:
+            words = [rise | (fall << 8) for rise, fall in zip(outputs.rise, outputs.fall)]
+            assert words == [zero_word(channel) for channel in range(CHANNELS)], words
     case.finish()
 
     # where each first write landed against its nominal edge
@@ -424,6 +441,90 @@ def case_queue():
     require(case, case.events(), {"queue.drop": 100, "queue.drop_while_pop": 10,
                                   "queue.merge_to_limit": 1, "queue.limit": 1,
                                   "queue.meets_pop": 50})
+    return case
+
+
+class RingQueue(MergeQueue):
+    """Merge queue that also keeps the ring slot of each entry, as the tail
+    pointer of the RTL assigns it, and counts per slot what records met."""
+
+    def __init__(self):
+        super().__init__()
+        self.slots = []
+        self.tail = 0
+        self.met = Counter()
+
+    def update(self, record, popping, events):
+        if record is not None:
+            self.note(record, popping)
+        dropped = super().update(record, popping, events)
+        if popping:
+            self.slots.pop(0)
+        if len(self.entries) > len(self.slots):
+            self.slots.append(self.tail)
+            self.tail = (self.tail + 1) % QUEUE_DEPTH
+        return dropped
+
+    def note(self, record, popping):
+        ctx, trim, number, _ = record
+        same = [index for index, entry in enumerate(self.entries) if entry[:2] == [ctx, trim]]
+        for index in same:
+            if index == 0 and popping:
+                continue
+            room = self.entries[index][2] + number <= MERGE_LIMIT
+            if index == same[-1] and not room:
+                self.met["full", self.slots[index]] += 1
+            elif index != same[-1] and room:
+                self.met["older", self.slots[index]] += 1
+
+
+SLOT_ROUNDS = 12
+
+
+def case_queue_slots():
+    case = CaseBuilder("queue_slots", seed=18)
+    assert not any(queue.entries for queue in case.core.queues)
+    case.core.queues = [RingQueue() for _ in case.core.queues]
+
+    # Fillers keep every queue nearly full, so the entry of the round's context
+    # K outlives its 17 records. The 16th record finds it at 60 and takes a new
+    # entry, and the last edge fits the older entry but must merge into the new
+    # one. A 28-cycle round moves the entry of K back by one ring slot.
+    plan = []
+    filler = 0
+    for number in range(SLOT_ROUNDS):
+        for _ in range(7):
+            plan.append((0x10 + filler % 64, 1, 0))
+            filler += 1
+        for _ in range(4):
+            plan.append((0x10 + filler % 64, 0, 0))
+            filler += 1
+        plan += [(0xC0 + number, 4, 0)] * 16
+        plan.append((0xC0 + number, 1, 100))
+
+    for cycle in range(len(plan) + EDGE_DELAY):
+        ctx = plan[cycle][0] if cycle < len(plan) else 0
+        edges = []
+        if cycle >= EDGE_DELAY:
+            _, count, residual = plan[cycle - EDGE_DELAY]
+            for channel in range(CHANNELS):
+                for lane in range(count):
+                    edges += [(channel, lane, RISE, residual), (channel, 4 + lane, FALL, residual)]
+        case.cycle([ctx] * CHANNELS, edges)
+
+    # final reads of the K words only
+    case.contexts = [{0xC0 + number for number in range(SLOT_ROUNDS)} for _ in range(CHANNELS)]
+    case.finish()
+
+    for index, queue in enumerate(case.core.queues):
+        for kind in ("full", "older"):
+            missed = [slot for slot in range(QUEUE_DEPTH) if not queue.met[kind, slot]]
+            if missed:
+                raise SystemExit("queue_slots: queue %d meets no %s entry in slots %s"
+                                 % (index, kind, missed))
+    for number in range(SLOT_ROUNDS):
+        for channel in range(CHANNELS):
+            assert case.grid_word(channel, 0xC0 + number) == 0x8080
     return case
 
 
@@ -551,6 +652,46 @@ def case_sat():
     return case
 
 
+SATURATING = [128, 129, 200, 255, 256, 1000, 4096, 8000]
+
+
+def case_sat_lanes():
+    writes = [(channel_address(channel, OFFSET, lane), (37 * (8 * channel + lane) % 201 - 100) & 0x1FFF)
+              for channel in range(CHANNELS) for lane in range(LANES)]
+    case = CaseBuilder("sat_lanes", writes, seed=19)
+
+    # one saturated edge per record and word, upward on lanes 0 to 7, then downward
+    bundles = []
+    for step in range(2 * LANES):
+        lane = step % LANES
+        bundles.append([[(lane, (channel + step) & 1, 1 if step < LANES else -1)]
+                        for channel in range(CHANNELS)])
+
+    # all lanes up, all down, then alternating
+    for signs in ([1] * LANES, [-1] * LANES, [1, -1] * (LANES // 2)):
+        bundles.append([[(lane, RISE, sign) for lane, sign in enumerate(signs)]
+                        for channel in range(CHANNELS)])
+
+    for cycle in range(len(bundles) + EDGE_DELAY):
+        ctx = [0x20 + cycle if cycle < len(bundles) else 0] * CHANNELS
+        edges = []
+        if cycle >= EDGE_DELAY:
+            for channel, bundle in enumerate(bundles[cycle - EDGE_DELAY]):
+                for lane, polarity, sign in bundle:
+                    size = SATURATING[(lane + channel + cycle) % LANES]
+                    edges.append((channel, lane, polarity, size if sign > 0 else -1 - size))
+        case.cycle(ctx, edges)
+    case.finish()
+
+    for channel in range(CHANNELS):
+        for step in range(2 * LANES):
+            word = dict(case.reads)[bank_address(channel // 2, ((channel & 1) << 8) | (0x20 + step))]
+            half = word >> (16 * bundles[step][channel][0][1]) & 0xFFFF
+            assert half == (1 << 11) | (0x07F if step < LANES else 0x780), "sat_lanes: %08X" % word
+    require(case, case.events(), {"lane.saturated": 24 * CHANNELS})
+    return case
+
+
 # ===========================================================================
 # sustained full rate
 # ===========================================================================
@@ -632,8 +773,10 @@ CASES = {
     "step_group": case_step_group,
     "grid": case_grid,
     "queue": case_queue,
+    "queue_slots": case_queue_slots,
     "bank": case_bank,
     "sat": case_sat,
+    "sat_lanes": case_sat_lanes,
     "workload": case_workload,
     "random_a": lambda: case_random("random_a", 101, 2500),
     "random_b": lambda: case_random("random_b", 202, 2500),
