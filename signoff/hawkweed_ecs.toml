@@ -5,10 +5,14 @@ include = "signoff/hawkweed_ecs.limits.toml"
 design  = "design.json"
 patience = 3
 
+[vars]
+final = "build/final"
+synth = "build/synth"
+
 [files]
-synth = "build/synth/hawkweed_ecs.v"
-def   = "build/final/hawkweed_ecs.def"
-gds   = "build/final/hawkweed_ecs.gds"
+synth = "$synth/hawkweed_ecs.v"
+def   = "$final/hawkweed_ecs.def"
+gds   = "$final/hawkweed_ecs.gds"
 
 # ---------------------------------------------------------------------------
 # Memories
@@ -74,6 +78,59 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are inserted after the floorplan"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "bursts are taken as single transfers, protection is ignored, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has writable bits above 15, a counter write clears it whatever the data, and grid words take bits 15 to 0"
+
+# ---------------------------------------------------------------------------
+# Clock domain crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["core_reset_sync.stage"]
+reason = "core reset, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["fab_rst_n"]
+to     = ["fab_reset_sync.stage"]
+reason = "fabric reset, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["bridge.req_toggle", "bridge.ack_toggle"]
+stages = 3
+reason = "request and acknowledge toggles of the bridge, one stage longer than the reset levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["bridge.core_ready", "fab_reset_sync.stage[1]"]
+reason = "each domain's synchronized reset level, taken by the other domain as a synchronous clear of its bridge half"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["bridge.addr_hold", "bridge.write_hold", "bridge.wdata_hold"]
+to     = ["bridge.req_addr", "bridge.req_write", "bridge.req_wdata"]
+reason = "request held from before the request toggle until the answer, taken when the synchronized toggle is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["bridge.rdata_hold", "bridge.error_hold"]
+to     = ["bridge.fab_resp_rdata", "bridge.fab_resp_error"]
+reason = "answer held from before the acknowledge toggle until the next request, taken when the synchronized toggle is seen"
 
 # ---------------------------------------------------------------------------
 # Decks
