@@ -27,6 +27,10 @@ synthesize = gatesyn $(SYNTH_SCRIPT) > $(1) 2>&1
 # $(call place_and_route,SCRIPT,LOG)
 place_and_route = laypnr -threads $(PNR_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
 
+# Options and commands of laypnr's own, which the layout scripts source
+TOOL_HOOKS := tools/laypnr
+export TOOL_HOOKS
+
 # ---------------------------------------------------------------------------
 # Tool inputs that the stage checksums follow
 # ---------------------------------------------------------------------------
