@@ -22,8 +22,10 @@ SC_LEF          := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS      := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 SLOW_LIB        := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_SLOW_LIBS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+FAST_LIB        := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_FAST_LIBS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
-export DESIGN PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB MACRO_SLOW_LIBS PYTHON
+export DESIGN PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB MACRO_SLOW_LIBS FAST_LIB MACRO_FAST_LIBS PYTHON
 
 # ---------------------------------------------------------------------------
 # Sources and constraints
@@ -34,7 +36,10 @@ RTL_FILES   := $(shell [ -f $(RTL_LIST) ] && sed -e 's@//.*@@' -e 's@\#.*@@' $(R
                  tr -s ' \t' '\n\n' | grep -v '^[-+]' | grep . | \
                  while read file; do [ -f "$$file" ] && echo "$$file" || echo "$(dir $(RTL_LIST))$$file"; done)
 SDC_FUNC    := constraints/func.sdc
+SDC_SHIFT   := constraints/shift.sdc
 SDC_FILES   := $(wildcard constraints/*.sdc)
+
+export SDC_FUNC SDC_SHIFT
 
 # ---------------------------------------------------------------------------
 # Stage outputs
@@ -43,24 +48,47 @@ SDC_FILES   := $(wildcard constraints/*.sdc)
 SYNTH_DIR     := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR     := $(BUILD)/place
+CTS_DIR       := $(BUILD)/cts
+GROUTE_DIR    := $(BUILD)/groute
+ROUTE_DIR     := $(BUILD)/route
+ECO_DIR       := $(BUILD)/eco
+FINAL_DIR     := $(BUILD)/final
 
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOORPLAN_DB  := $(FLOORPLAN_DIR)/$(DESIGN).odb
 PLACE_DB      := $(PLACE_DIR)/$(DESIGN).odb
 PLACE_DEF     := $(PLACE_DIR)/$(DESIGN).def
+CTS_DB        := $(CTS_DIR)/$(DESIGN).odb
+GROUTE_DB     := $(GROUTE_DIR)/$(DESIGN).odb
+ROUTE_DB      := $(ROUTE_DIR)/$(DESIGN).odb
+ECO_DB        := $(ECO_DIR)/$(DESIGN).odb
+FINAL_DEF     := $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS     := $(FINAL_DIR)/$(DESIGN).gds
+FINAL_TIMING  := $(FINAL_DIR)/reports/timing_slow.rpt $(FINAL_DIR)/reports/timing_fast.rpt
 
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/floorplan.tcl flow/tracks.tcl \
                      flow/macros.tcl flow/scan_swap.tcl flow/regions.tcl flow/pdn.tcl scripts/place_pins.py \
                      doc/interface.rst
 PLACE_SCRIPTS     := flow/settings.tcl flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl \
-                     flow/scan_enable.tcl
+                     flow/fanout_trees.tcl $(TOOL_HOOKS)/place.tcl
+LAYOUT_SCRIPTS    := flow/settings.tcl flow/corners.tcl flow/reports.tcl
+CTS_SCRIPTS       := $(LAYOUT_SCRIPTS) flow/cts.tcl $(TOOL_HOOKS)/cts.tcl
+GROUTE_SCRIPTS    := $(LAYOUT_SCRIPTS) flow/groute.tcl
+ROUTE_SCRIPTS     := $(LAYOUT_SCRIPTS) flow/route.tcl
+ECO_SCRIPTS       := $(LAYOUT_SCRIPTS) flow/parasitics.tcl flow/eco.tcl
+FINAL_SCRIPTS     := flow/settings.tcl flow/parasitics.tcl flow/final.tcl
 
-.PHONY: all synth synth-modules floorplan place check-floorplan early images clean FORCE
+.PHONY: all synth synth-modules floorplan place cts groute route eco final signoff-layout layout-images check-floorplan early images clean FORCE
 all: place
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place:     $(PLACE_DB)
+cts:       $(CTS_DB)
+groute:    $(GROUTE_DB)
+route:     $(ROUTE_DB)
+eco:       $(ECO_DB)
+final:     $(FINAL_DEF) $(FINAL_TIMING) $(FINAL_GDS)
 
 # ---------------------------------------------------------------------------
 # Input checksums
@@ -81,6 +109,21 @@ $(FLOORPLAN_DIR)/inputs.sha256: FORCE $(SYNTH_NETLIST) $(SDC_FILES) $(FLOORPLAN_
 	$(checksum)
 
 $(PLACE_DIR)/inputs.sha256: FORCE $(FLOORPLAN_DB) $(SDC_FILES) $(PLACE_SCRIPTS) $(TOOL_INPUTS)
+	$(checksum)
+
+$(CTS_DIR)/inputs.sha256: FORCE $(PLACE_DB) $(SDC_FILES) $(CTS_SCRIPTS) $(TOOL_INPUTS)
+	$(checksum)
+
+$(GROUTE_DIR)/inputs.sha256: FORCE $(CTS_DB) $(SDC_FILES) $(GROUTE_SCRIPTS) $(TOOL_INPUTS)
+	$(checksum)
+
+$(ROUTE_DIR)/inputs.sha256: FORCE $(GROUTE_DB) $(SDC_FILES) $(ROUTE_SCRIPTS) $(TOOL_INPUTS)
+	$(checksum)
+
+$(ECO_DIR)/inputs.sha256: FORCE $(ROUTE_DB) $(SDC_FILES) $(ECO_SCRIPTS) $(TOOL_INPUTS)
+	$(checksum)
+
+$(FINAL_DIR)/inputs.sha256: FORCE $(ECO_DB) $(FINAL_SCRIPTS) $(TOOL_INPUTS)
 	$(checksum)
 
 # ---------------------------------------------------------------------------
@@ -123,6 +166,72 @@ $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
 	    $(call place_and_route,flow/place.tcl,$(PLACE_DIR)/place.log)
 
 # ---------------------------------------------------------------------------
+# Clock trees, early bank clocks and timing repair
+# ---------------------------------------------------------------------------
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha256
+	@echo "cts: $(DESIGN)"
+	@rm -f $@
+	PLACE_DB=$(PLACE_DB) STAGE_DIR=$(CTS_DIR) \
+	    $(call place_and_route,flow/cts.tcl,$(CTS_DIR)/cts.log)
+
+# ---------------------------------------------------------------------------
+# Global route, antennas and timing on the routes
+# ---------------------------------------------------------------------------
+
+$(GROUTE_DB): $(GROUTE_DIR)/inputs.sha256
+	@echo "groute: $(DESIGN)"
+	@rm -f $@
+	CTS_DB=$(CTS_DB) STAGE_DIR=$(GROUTE_DIR) \
+	    $(call place_and_route,flow/groute.tcl,$(GROUTE_DIR)/groute.log)
+
+# ---------------------------------------------------------------------------
+# Detailed route, fill cells and layout checks
+# ---------------------------------------------------------------------------
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
+	@echo "route: $(DESIGN)"
+	@rm -f $@
+	GROUTE_DB=$(GROUTE_DB) STAGE_DIR=$(ROUTE_DIR) \
+	    $(call place_and_route,flow/route.tcl,$(ROUTE_DIR)/route.log)
+
+# ---------------------------------------------------------------------------
+# Repairs of the routed layout on extracted parasitics
+# ---------------------------------------------------------------------------
+
+$(ECO_DB): $(ECO_DIR)/inputs.sha256
+	@echo "eco: $(DESIGN)"
+	@rm -f $@
+	ROUTE_DB=$(ROUTE_DB) STAGE_DIR=$(ECO_DIR) \
+	    $(call place_and_route,flow/eco.tcl,$(ECO_DIR)/eco.log)
+
+# ---------------------------------------------------------------------------
+# Sign-off files: DEF, netlist, parasitics, timing and GDS
+# ---------------------------------------------------------------------------
+
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+CELL_GDS       := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+$(FINAL_DEF): $(FINAL_DIR)/inputs.sha256
+	@echo "final: $(DESIGN)"
+	@rm -f $@
+	LAYOUT_DB=$(ECO_DB) FINAL_DIR=$(FINAL_DIR) \
+	    $(call place_and_route,flow/final.tcl,$(FINAL_DIR)/final.log)
+
+# Each corner is timed in a session of its own.
+$(FINAL_DIR)/reports/timing_%.rpt: $(FINAL_DEF) $(SDC_FILES) flow/corner_timing.tcl flow/reports.tcl
+	CORNER=$* FINAL_DIR=$(FINAL_DIR) \
+	    $(call place_and_route,flow/corner_timing.tcl,$(FINAL_DIR)/timing_$*.log)
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	    --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) --out $@
+
+signoff-layout: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks,placement,macros,grid,routing,antenna \
+	    --out $(BUILD)/signoff_pnr
+
+# ---------------------------------------------------------------------------
 # Checks and pictures
 # ---------------------------------------------------------------------------
 
@@ -137,8 +246,12 @@ images: $(PLACE_DB)
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACE_DEF) IMAGE_DIR=$(PLACE_DIR)/images \
 	    $(OPENROAD) -gui -no_splash flow/images.tcl > $(PLACE_DIR)/images.log 2>&1
 
+layout-images: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE_DIR=$(FINAL_DIR)/images \
+	    $(OPENROAD) -gui -no_splash flow/layout_image.tcl > $(FINAL_DIR)/images.log 2>&1
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(GROUTE_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR)
 
 include ci.mk
 include tb/bench.mk

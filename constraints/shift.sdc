@@ -18,6 +18,8 @@ create_clock -name fab_clk  -period 40.0 [get_ports fab_clk]
 set_case_analysis 1 [get_ports scan_en]
 # Test mode bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
+# The tester holds both resets inactive while shifting.
+set_case_analysis 1 [get_ports {core_rst_n fab_rst_n}]
 
 source [file join [file dirname [info script]] common.sdc]
 

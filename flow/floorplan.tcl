@@ -28,17 +28,28 @@ set dbu   [$block getDbUnitsPerMicron]
 # Core size
 # ---------------------------------------------------------------------------
 
-# The core is sized so that the synthesized cells and the macros fill the
-# planned share of it, at a height of half the width.
+# The core is sized so that the cells and the macros fill the planned share
+# of it, at a height of half the width. The cells are counted as placed,
+# with every flop already at the scan flop's size, since the swap below adds
+# a fifth of the logic's area.
+proc master_area {master} {
+    global dbu
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+set scan_area  [master_area [[ord::get_db] findMaster $scan_flop]]
 set cell_area  0.0
 set macro_area 0.0
+set flop_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
+        set macro_area [expr {$macro_area + [master_area $master]}]
+    } elseif {[regexp $swapped_flops [$master getName]]} {
+        set cell_area [expr {$cell_area + $scan_area}]
+        incr flop_count
     } else {
-        set cell_area [expr {$cell_area + $area}]
+        set cell_area [expr {$cell_area + [master_area $master]}]
     }
 }
 
@@ -69,6 +80,7 @@ initialize_floorplan -site $place_site \
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set sizing [open $stage_dir/reports/core_size.rpt w]
 puts $sizing [format "%-24s %12.1f um2" "standard cells" $cell_area]
+puts $sizing [format "%-24s %12d" "flops counted as $scan_flop" $flop_count]
 puts $sizing [format "%-24s %12.1f um2" "macros" $macro_area]
 puts $sizing [format "%-24s %12.2f x %.2f um" "core" $core_width $core_height]
 puts $sizing [format "%-24s %12.1f um2" "core area" [expr {$core_width * $core_height}]]

@@ -82,15 +82,21 @@ set grid_height [expr {double([$grid_master_obj getWidth]) / $dbu}]
 set grid_y [snap [expr {$core_ly + $input_strip}] $row_height $core_ly]
 set grid_top [expr {$grid_y + $grid_height}]
 
+# Grids of neighbouring pairs stand apart by a gap. Abutted, their n-wells
+# faced each other across less PWell than rule NW.b1 allows (1.8 um).
+set grid_gap 10.08
+
 dict for {index inst} $grids {
     set slot_lx [expr {$core_lx + $index * $slot_width}]
     if {$index % 2 == 0} {
-        set x [snap $slot_lx $site_width $core_lx]
-        if {$x < $slot_lx} { set x [expr {$x + $site_width}] }
+        set west [expr {$index == 0 ? $slot_lx : $slot_lx + $grid_gap / 2}]
+        set x [snap $west $site_width $core_lx]
+        if {$x < $west} { set x [expr {$x + $site_width}] }
         place_rotated $inst $x $grid_y R90
     } else {
-        set x [snap [expr {$slot_lx + $slot_width - $grid_width}] $site_width $core_lx]
-        if {$x + $grid_width > $slot_lx + $slot_width} { set x [expr {$x - $site_width}] }
+        set east [expr {$index == $grid_count - 1 ? $slot_lx + $slot_width : $slot_lx + $slot_width - $grid_gap / 2}]
+        set x [snap [expr {$east - $grid_width}] $site_width $core_lx]
+        if {$x + $grid_width > $east} { set x [expr {$x - $site_width}] }
         place_rotated $inst $x $grid_y R270
     }
 }

@@ -19,9 +19,19 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Platform bans and every flop but the scan flop
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_*
-              sg13g2_sdfbbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_*}
+set_dont_use $dont_use_cells
+
+# Repair settings of the layout tool's own, which the database keeps
+source $env(TOOL_HOOKS)/place.tcl
+
+# ---------------------------------------------------------------------------
+# Tie cells
+# ---------------------------------------------------------------------------
+
+# The registers without a reset and the macros' test inputs hang on a few
+# tie cells. Placement buffered those nets as signals, in chains of small
+# buffers whose slew sign-off failed, so every load gets a tie of its own.
+repair_tie_fanout -separation $tie_separation
 
 # ---------------------------------------------------------------------------
 # Global placement
@@ -29,21 +39,64 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# The pair regions only guide the global placement. The placer keeps every
+# cell outside a group out of its region, so buffers from repair and the
+# clock tree would be pushed to the region's edge; the regions go before
+# any of them is placed. Logic that serves both sides of an edge piled up
+# along it, so the placement is then spread again from where it stands.
+foreach group [$block getGroups] {
+    if {![string match pair_* [$group getName]]} continue
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+global_placement -incremental -timing_driven -density $spread_density -random_seed $place_seed
+
 # ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
 
 source flow/scan_stitch.tcl
-source flow/scan_enable.tcl
+source flow/fanout_trees.tcl
 
 # ---------------------------------------------------------------------------
 # Design repair
 # ---------------------------------------------------------------------------
 
+# Sign-off wants a buffer between every switching port and the logic.
+buffer_ports -inputs -outputs
+
+# The bus's port buffers join the fences of its registers. Legalization
+# would push them out of the drop zones, and each bit would then run out of
+# the zone and back through it.
+foreach {pattern name} {vec_in* vec_north vec_out* vec_south} {
+    set group [$block findGroup $name]
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getGroup] in {"" "NULL"}} { $group addInst $inst }
+        }
+    }
+}
 estimate_parasitics -placement
 
 # scan_mode is held by case analysis, so its net is buffered only when asked.
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
+
+# Timing repair takes the buffers of a constant net for spare area and
+# strings them into chains, so the scan enable tree is kept as it stands.
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![regexp {_buf_[0-9]+$} [[$inst getMaster] getName]]} continue
+        $inst setDoNotTouch 1
+        lappend nets [[$inst findITerm X] getNet]
+    }
+}
 detailed_placement
 check_placement
 
@@ -106,7 +159,7 @@ write_def $stage_dir/$env(DESIGN).def
 # This global route only feeds the congestion report and is not saved.
 # Metal2 and Metal3 lose the most capacity, because pin access and the
 # channel inputs take their tracks first.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal2 $metal2_adjustment
+set_global_routing_layer_adjustment Metal3 $metal3_adjustment
+set_global_routing_layer_adjustment Metal4-$signal_layer_max $upper_adjustment
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt

@@ -10,7 +10,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^sg13g2_dfrbpq?_[0-9]+$} $master]} continue
+    if {![regexp $swapped_flops $master]} continue
 
     set name [$inst getName]
     set nets [dict create]

@@ -24,6 +24,7 @@ set bank_count            4
 set grid_count            8
 set bank_halo             40.0
 set grid_halo             10.0
+set pair_region_bottom    0.5
 
 # ---------------------------------------------------------------------------
 # Pins and routing layers
@@ -63,9 +64,11 @@ set vector_width          320
 # ---------------------------------------------------------------------------
 
 set scan_flop             sg13g2_sdfrbp_1
+set swapped_flops         {^sg13g2_dfrbpq?_[0-9]+$}
 set scan_chains_core      23
 set scan_chains_fab       1
 set scan_chain_limit      1000
+set root_buffer_master    sg13g2_buf_16
 set async_inputs          {core_rst_n fab_rst_n}
 
 # ---------------------------------------------------------------------------
@@ -74,4 +77,45 @@ set async_inputs          {core_rst_n fab_rst_n}
 
 set place_density         0.60
 set place_seed            1
+set spread_density        0.72
 set max_utilization       0.75
+
+# Platform bans and every flop but the scan flop
+set dont_use_cells        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_*
+                           sg13g2_sdfbbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_*}
+
+# ---------------------------------------------------------------------------
+# Clock tree and timing repair
+# ---------------------------------------------------------------------------
+
+set cts_cluster_size      8
+set cts_max_skew          0.15
+set clock_buffer          sg13g2_buf_8
+set bank_clock_advance    1.0
+set branch_step           300.0
+set bank_clock_tolerance  0.05
+set small_clock_sinks     10
+set setup_margin          0.0
+set hold_margin           0.1
+set slew_margin           20
+set tie_separation        1.0
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set metal2_adjustment     0.65
+set metal3_adjustment     0.5
+set upper_adjustment      0.15
+set antenna_diode         sg13g2_antennanp
+set antenna_margin        30
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ---------------------------------------------------------------------------
+# Extraction and the production stepping
+# ---------------------------------------------------------------------------
+
+set capacitance_scales    {slow 1.12 fast 0.88}
+set eco_hold_uncertainty  0.06
+set eco_hold_margin       0.03
+set eco_max_transition    0.8

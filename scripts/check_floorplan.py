@@ -225,11 +225,15 @@ def check_area(report, design, lef, settings, core, netlist):
         counts = defaultdict(int)
         for match in re.finditer(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+\S", open(netlist, encoding="utf-8").read(), re.M):
             counts[match.group(1)] += 1
-        synthesized = sum(lef[master][0] * lef[master][1] * count for master, count in counts.items())
-        start = synthesized / core_area
+        # Flops count at the scan flop's size, as the floorplan swaps them.
+        swapped = re.compile(settings["swapped_flops"][0])
+        scan_area = lef[settings["scan_flop"]][0] * lef[settings["scan_flop"]][1]
+        placed = sum((scan_area if swapped.match(master) else lef[master][0] * lef[master][1]) * count
+                     for master, count in counts.items())
+        start = placed / core_area
         report.check(abs(start - settings["core_utilization"]) < 0.005,
-                     f"synthesized cells and macros fill {100 * start:.2f}% of the core, planned "
-                     f"{100 * settings['core_utilization']:.0f}%")
+                     f"synthesized cells after the scan swap and macros fill {100 * start:.2f}% of the core, "
+                     f"planned {100 * settings['core_utilization']:.0f}%")
 
 
 def check_macros(report, design, lef, settings, core):
@@ -293,6 +297,37 @@ def check_macros(report, design, lef, settings, core):
                          f"{kind} {name} {side} halo of {halo:g} um kept out"
                          + (f" ({len(intruders)} cells inside, such as {intruders[0]})" if intruders else "")
                          + ("" if kept else " (no keep-out)"))
+
+
+def check_pairs(report, design, settings, core):
+    """Queues, context delays and bank pipeline of each pair beside its bank."""
+    slot = (core[2] - core[0] - settings["corridor_width"]) / settings["channel_slots"]
+    bottom = core[1] + settings["pair_region_bottom"] * (core[3] - core[1])
+    units = defaultdict(list)
+    for name, component in design["components"].items():
+        match = (re.match(r"(g_chan\[(\d+)\]\.(?:rise_queue|fall_queue|ctx_delay))\.", name)
+                 or re.match(r"(g_bank\[(\d+)\]\.bank)\.", name))
+        if not match or component["x"] is None or component["master"] == settings["bank_master"]:
+            continue
+        pair = int(match.group(2)) // 2 if name.startswith("g_chan") else int(match.group(2))
+        units[(pair, match.group(1))].append((component["x"], component["y"]))
+    # The regions only guide the global placement, which then spreads the
+    # cells again, so a unit's registers may end a little past their edges.
+    reach = 100.0
+    for pair in range(settings["bank_count"]):
+        lx = core[0] + 2 * pair * slot
+        ux = lx + 2 * slot
+        found = {unit: points for (owner, unit), points in units.items() if owner == pair}
+        away = []
+        for unit, points in sorted(found.items()):
+            x = sum(p[0] for p in points) / len(points)
+            y = sum(p[1] for p in points) / len(points)
+            if not (lx - reach <= x <= ux + reach and y >= bottom - reach):
+                away.append(f"{unit} at ({x:.0f}, {y:.0f})")
+        report.check(len(found) == 7 and not away,
+                     f"pair {pair}: {len(found)} queues, context delays and bank pipeline centred in x "
+                     f"{lx:.0f} to {ux:.0f} above y {bottom:.0f}, within {reach:.0f} um"
+                     + (f"; not {', '.join(away)}" if away else ""))
 
 
 def check_grid(report, design, lef, settings, core):
@@ -567,6 +602,8 @@ def main():
     core = core_box(design)
     check_area(report, design, lef, settings, core, args.netlist)
     check_macros(report, design, lef, settings, core)
+    if args.stage == "place":
+        check_pairs(report, design, settings, core)
     check_grid(report, design, lef, settings, core)
     check_pins(report, design, settings, core)
     check_layers(report, design, settings)

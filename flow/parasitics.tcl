@@ -1,0 +1,26 @@
+# ===========================================================================
+# parasitics.tcl      extraction of the routed layout at both corners
+# ===========================================================================
+
+# The kit's rules are nominal. The slow corner takes its wires at 1.12 and
+# the fast one at 0.88 of their capacitance, the spread of the kit's other
+# rule sets. Writes DIR/slow.spef and DIR/fast.spef.
+proc write_corner_spefs {dir} {
+    global env capacitance_scales
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    write_spef $dir/nominal.spef
+
+    set nominal [open $dir/nominal.spef]
+    set text [read $nominal]
+    close $nominal
+    if {![string match "*\n\*C_UNIT 1 PF*" $text]} {
+        error "parasitics: $dir/nominal.spef gives no capacitance unit of 1 PF"
+    }
+    foreach {corner scale} $capacitance_scales {
+        set spef [open $dir/$corner.spef w]
+        puts -nonewline $spef [string map [list "\n*C_UNIT 1 PF" "\n*C_UNIT $scale PF"] $text]
+        close $spef
+    }
+    file delete $dir/nominal.spef
+}
