@@ -10,7 +10,7 @@ CI_DIR         := $(BUILD)/ci
 # ---------------------------------------------------------------------------
 
 # Each step runs whatever failed before it, and the summary line counts them.
-CI_STEPS := model function flow early floorplan equivalence
+CI_STEPS := model function flow routed layout early floorplan equivalence
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -37,9 +37,17 @@ ci-model:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
 
-# The flow at full size as far as it goes
+# The flow at full size through detailed routing and the GDS
 ci-flow:
-	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory final
+
+# Router markers, antennas and slack not listed in signoff/pending
+ci-routed: final
+	$(PYTHON) scripts/check_flow.py --route $(ROUTE_DIR) --final $(FINAL_DIR)
+
+# Illegal macros, unconnected supplies and unrouted nets
+ci-layout: final
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing --out $(BUILD)/signoff/ci-layout
 
 # Constraints and taps of the placed layout
 ci-early: place
@@ -50,5 +58,18 @@ ci-floorplan: place
 	$(MAKE) --no-print-directory check-floorplan
 
 # Last netlist of the flow against the RTL
-ci-equivalence: place
-	$(MAKE) --no-print-directory eqcheck
+ci-equivalence: final
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FINAL_DIR)/$(DESIGN).v
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# The whole sign-off run and the project's own checks, outside CI
+.PHONY: signoff
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) ; status=$$?; \
+	$(MAKE) --no-print-directory xcheck scan-sim check-floorplan || status=1; \
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; \
+	$(PYTHON) scripts/check_flow.py --route $(ROUTE_DIR) --final $(FINAL_DIR) || status=1; \
+	exit $$status

@@ -212,26 +212,35 @@ not.
 5. Floorplan
 ============
 
-The core is a 2:1 rectangle of about 3,000 x 1,500 um, sized for a
-starting utilization of 62%, counted as the standard-cell area of the placed
-netlist plus the macro area over the core area. Data enters along the south
-edge, so the channel logic fills the south half and the banks sit above their
-channel pairs.
+The core is a 2:1 rectangle of 3,188.6 x 1,595.2 um (5.086 mm2) inside a
+die of 3,208.8 x 1,617.8 um (5.19 mm2, within the 7 mm2 outline). It is
+sized for a starting utilization of 62%, counted as the standard-cell area of
+the placed netlist plus the macro area over the core area. The placed netlist
+is the one after the scan swap: 2.090 mm2 of cells and 1.063 mm2 of macros
+give 61.98%. Sized on the synthesized netlist instead (1.698 mm2), the core
+was 4.46 mm2 and placement ended at 73% (run R02). The clock tree and
+repair bring the routed design to 66.7%. Data enters along the south edge, so
+the channel logic fills the south half and the banks sit above their channel
+pairs.
 
 .. table:: Regions
 
    ========================  ================================================
    Region                    Placement
    ========================  ================================================
-   channel slots 0 to 7      8 columns of 337.5 um over x 0 to 2,700 um
+   channel slots 0 to 7      8 columns of 361.1 um over x 0 to 2,888.6 um
    input registers           a strip about 110 um high along the south edge
-   grids                     rotated, one per slot above the input strip
+   grids                     rotated, one per slot above the input strip,
+                             pins facing the pair's logic, 10 um apart
+                             between pairs
    banks                     rotated, flush with the north edge, one per pair
    vector bus                a corridor of 300 um at the east edge
    AHB, bridge, registers    west end, beside the west pins
    ========================  ================================================
 
-The south edge carries 2,304 pins, 248 per channel slot (1.36 um apart) and
+Grids of neighbouring pairs stand 10 um apart, because abutted grids put
+their n-wells closer than rule NW.b1 allows (run R04). The south edge
+carries 2,304 pins, 248 per channel slot (1.46 um apart) and
 the 320 bits of ``vec_out`` in the corridor. The north edge carries
 ``vec_in`` above ``vec_out``, and the west edge the AHB port, clocks, resets
 and scan. Signals route on Metal2 to TopMetal1, and TopMetal2 is the chip's
@@ -274,15 +283,21 @@ The budgets below are at the slow corner with 5% derate, before clock skew.
 
 The bank read cannot close on a balanced tree. The bank macros' clock pins
 are therefore fed about 1 ns ahead of the registers, because their inputs
-come straight from registers with over 5 ns of slack.
+come straight from registers with over 5 ns of slack. In the routed layout
+the bank macros' clock arrives 1.03 to 1.15 ns ahead of the register mean at
+the slow corner after the clock tree (run R05).
+
+The design is one flat level, so the sign-off command's timing, on the
+extracted layout at every corner and in both modes, is the flat timing of
+the block, and no separate flat analysis is needed.
 
 8. Test and clock gating
 ========================
 
 Every flip-flop becomes a scan flip-flop (sg13g2_sdfrbp_1) after the
 floorplan, and the chains are stitched by location after the first global
-placement: 23 chains on ``core_clk`` and 1 on ``fab_clk``, each of at most
-1,000 flip-flops. Each chain stays in one clock domain, so shift needs no
+placement: 23 chains of 849 flip-flops on ``core_clk`` and 1 of 76 on
+``fab_clk``, 19,603 in all. Each chain stays in one clock domain, so shift needs no
 lockup latch, and no chain ends on a synchronizer's first stage. Clock gates
 are sg13g2_slgcp_1 behind ``ecs_clock_gate``, with the test enable tied to
 ``scan_en``.
@@ -290,7 +305,7 @@ are sg13g2_slgcp_1 behind ``ecs_clock_gate``, with the test enable tied to
 9. Sizing and sign-off
 ======================
 
-LANES is 8 as planned. The first synthesis count sets whether it must be
-lowered toward 95,000 cells. The design is flat, so the sign-off command's
+LANES is 8 as planned. The first synthesis gave 96,507 cells (run R01),
+within 2% of the planned 95,000, so it was not lowered. The design is flat, so the sign-off command's
 timing is the flat timing of the block. Sign-off runs
 ``signoff/hawkweed_ecs.toml`` against the locked limits.
