@@ -33,9 +33,9 @@ ci:
 ci-model:
 	$(PYTHON) model/test_model.py
 
-# Lock, design, bench and mutants by the sign-off command
+# Lock, design, bench, coverage and mutants by the sign-off command
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
 # The flow at full size through detailed routing and the GDS
 ci-flow:

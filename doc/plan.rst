@@ -309,3 +309,13 @@ LANES is 8 as planned. The first synthesis gave 96,507 cells (run R01),
 within 2% of the planned 95,000, so it was not lowered. The design is flat, so the sign-off command's
 timing is the flat timing of the block. Sign-off runs
 ``signoff/hawkweed_ecs.toml`` against the locked limits.
+
+10. RTL freeze
+==============
+
+The RTL is frozen from commit 4159658, on which the first whole sign-off
+passed (run R05). After it, an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message. The die area target
+is set from the measured figures of that run: 2.333 mm2 of placed cells,
+1.063 mm2 of macros, 66.8% utilization, and a die of 3,208.8 x 1,617.8 um
+(5.19 mm2).

@@ -1,0 +1,18 @@
+name,figure,value
+hawkweed_ecs,bench_edges_per_channel_cycle,8
+hawkweed_ecs,bench_trim_latency_cycles,3
+hawkweed_ecs,bench_updates_per_cycle,4
+hawkweed_ecs,bench_vec_latency_cycles,2
+hawkweed_ecs,cell_area_um2,2.33261e+06
+hawkweed_ecs,core_area_um2,5.08639e+06
+hawkweed_ecs,die_area_um2,5.19132e+06
+hawkweed_ecs,excepted_endpoints,282
+hawkweed_ecs,exceptions,11
+hawkweed_ecs,hold_slack_ns,0.08418
+hawkweed_ecs,max_delays_ns,7.692
+hawkweed_ecs,period_ns,7.692
+hawkweed_ecs,power_mw,115.453
+hawkweed_ecs,setup_slack_ns,0.542701
+hawkweed_ecs,synth_cells,96495
+hawkweed_ecs,timed_endpoints,100991
+hawkweed_ecs,wire_length_um,8.00159e+06
