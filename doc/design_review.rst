@@ -49,12 +49,14 @@ budgets through the plan.
    DR-7   high      Rotated SRAMs have their Metal4 supply bars         Each macro gets its own TopMetal1 straps across     power grid check of the flow, sign-off
                     parallel to Metal5, so Metal5 straps never          every bar, joined by stacked Via4 and TopVia1.      ``grid`` and ``ir``
                     crossed them and all 12 macros were unpowered.
-   DR-8   medium    A slot's south half held only lanes and input       Each slot uses the full height, with queues,        floorplan check (slot utilization after
-                    registers at 62%, leaving no room for queues,       context delay and registers in the north half       global placement)
+   DR-8   medium    A slot's south half held only lanes and input       Each slot uses the full height, with queues,        floorplan check (each pair's queues,
+                    registers at 62%, leaving no room for queues,       context delay and registers in the north half       context delays and bank pipeline placed
+                                                                                                                            beside its bank, run R05)
                     context delay and registers.                        beside the bank.
-   DR-9   medium    An 80 um input strip held 232 scan flops, 248 port  The strip is about 110 um high and the grids sit    density map after clock tree and repair
-                    buffers and 31 leaf clock buffers at 69% before     30 um higher. The trim latency is unchanged.
-                    repair and hold buffers.
+   DR-9   medium    An 80 um input strip held 232 scan flops, 248 port  The strip is about 110 um high and the grids sit    floorplan check (strip height); the
+                    buffers and 31 leaf clock buffers at 69% before     30 um higher. The trim latency is unchanged.        strip's density map after repair is not
+                    repair and hold buffers.                                                                                reported yet, and the ECO trial of hold
+                                                                                                                            buffers on every input path is not run
    DR-10  medium    The kit's behavioural SRAM model returns old data   Both SRAM wrappers assert that no unguarded         wrapper assertions in every run
                     on a same-edge read and write, so a collision bug   same-word read and write share an edge.
                     passes every RTL simulation.

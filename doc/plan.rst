@@ -2,9 +2,9 @@
 .. plan.rst           implementation plan of hawkweed_ecs
 .. ===========================================================================
 
-==============================
+================================
 Hawkweed-ECS implementation plan
-==============================
+================================
 
 Hawkweed-ECS closes the edge calibration loop of the tester timing ASIC. It
 looks up rise and fall trims for 8 pin channels every ``core_clk`` cycle,

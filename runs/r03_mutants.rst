@@ -2,9 +2,9 @@
 .. r03_mutants.rst    mutation check and its survivors
 .. ===========================================================================
 
-===============================
+================================
 R03 Mutation check and survivors
-===============================
+================================
 
 The first mutation check of the sign-off command (commit 949e4d2, seed 0)
 passed its bars with 26 of 30 mutants caught over all modules and 17 of 20
