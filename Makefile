@@ -219,7 +219,7 @@ $(FINAL_DEF): $(FINAL_DIR)/inputs.sha256
 	    $(call place_and_route,flow/final.tcl,$(FINAL_DIR)/final.log)
 
 # Each corner is timed in a session of its own.
-$(FINAL_DIR)/reports/timing_%.rpt: $(FINAL_DEF) $(SDC_FILES) flow/corner_timing.tcl flow/reports.tcl
+$(FINAL_DIR)/reports/timing_%.rpt: $(FINAL_DEF) $(SDC_FILES) flow/settings.tcl flow/corner_timing.tcl flow/reports.tcl
 	CORNER=$* FINAL_DIR=$(FINAL_DIR) \
 	    $(call place_and_route,flow/corner_timing.tcl,$(FINAL_DIR)/timing_$*.log)
 
@@ -228,8 +228,8 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 	    --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) --out $@
 
 signoff-layout: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks,placement,macros,grid,routing,antenna \
-	    --out $(BUILD)/signoff_pnr
+	signoff run signoff/$(DESIGN).toml -D final=$(FINAL_DIR) -D synth=$(SYNTH_DIR) \
+	    --only slack,electrical,clocks,placement,macros,grid,routing,antenna --out $(BUILD)/signoff_pnr
 
 # ---------------------------------------------------------------------------
 # Checks and pictures
@@ -252,6 +252,25 @@ layout-images: $(FINAL_DEF)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(GROUTE_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+HANDOFF_DIR := $(BUILD)/handoff
+
+# LEF, Liberty of each corner, netlist, parasitics, constraints and GDS
+.PHONY: handoff
+handoff: $(FINAL_DEF) $(FINAL_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+	  CORNER=$$corner FINAL_DIR=$(FINAL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(call place_and_route,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$$corner.log) || exit 1; \
+	  cp $(FINAL_DIR)/$$corner.spef $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef; \
+	done
+	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_GDS) $(FINAL_DEF) $(HANDOFF_DIR)/
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
 
 include ci.mk
 include tb/bench.mk

@@ -29,8 +29,11 @@ Still open:
 - The production stepping's ECO (hold uncertainty 60 ps, maximum transition
   0.8 ns) is not built. The routed layout has no hold miss at 60 ps by the
   flow's own report, and 52 pins over 0.8 ns at the slow corner.
-- Metal fill and the density rules, the kit's extra DRC rules, and the
-  hand-off views (LEF, Liberty, SPEF) are not produced yet.
+- Metal fill and the density rules and the kit's extra DRC rules are not
+  run. `make handoff` writes the hand-off views (GDS, DEF, LEF abstract,
+  Liberty at the slow and fast corners, netlist, SPEF, SDC), but the Liberty
+  views are written from the functional constraints with their port drivers,
+  so each arc holds the driver's delay, and no typical view is written.
 - A trim change by a multiple of 4 is not detected by the bank's 2-bit tag,
   so samples from before it can be combined with newer ones (interface
   section 6.1).
@@ -74,7 +77,7 @@ the placed layout, the floorplan and scan check, and the equivalence proof
 of the last netlist. `make signoff` rebuilds the layout and runs the whole
 sign-off. Other targets: `make bench` (testbench in Verilator), `make
 bench-sim` (the simulator), `make xcheck`, `make scan-sim`, `make eqcheck`,
-`make synth`, `make place`, `make route`, `make final`.
+`make synth`, `make place`, `make route`, `make final`, `make handoff`.
 
 Required tools: the `signoff` command, which is the project's sign-off and
 is configured in `signoff/`, Verilator 5, Python 3.11, KLayout's Python
