@@ -38,6 +38,14 @@ Still open:
   so samples from before it can be combined with newer ones (interface
   section 6.1).
 - Two mutants survive that change nothing at the ports (run R03).
+- The flow's ECO stage finds the nets to reroute by their pins' names and
+  places, so a cell resized in place keeps its old wires. Sign-off's routing
+  check passed on run R05, but the stage should also compare the cells'
+  masters.
+- Channel 7's queues are placed partly in the vector-bus corridor, about
+  600 um from bank 3, and global routing leaves 19 gcell edges one or two
+  tracks over the router's adjusted capacity (free tracks remain; detailed
+  routing is clean).
 
 ## Targets and results
 
