@@ -101,3 +101,7 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_DEF) $(SCAN_REPORT) $(SCAN_MODELS) $(SCAN_SOURC
 	if [ $$status -ne 0 ] || [ "$$verdict" != "SCAN PASS" ]; then \
 	    echo "scan-sim: FAIL (exit $$status, $$seconds s), see $(SCAN_DIR)/sim.log"; exit 1; fi; \
 	echo "scan-sim: PASS ($$seconds s)"
+
+# Tool-neutral name of the equivalence target
+.PHONY: equivalence
+equivalence: eqcheck
