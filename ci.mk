@@ -59,7 +59,7 @@ ci-floorplan: place
 
 # Last netlist of the flow against the RTL
 ci-equivalence: final
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FINAL_DIR)/$(DESIGN).v
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(FINAL_DIR)/$(DESIGN).v
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -70,6 +70,6 @@ ci-equivalence: final
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) ; status=$$?; \
 	$(MAKE) --no-print-directory xcheck scan-sim check-floorplan || status=1; \
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; \
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; \
 	$(PYTHON) scripts/check_flow.py --route $(ROUTE_DIR) --final $(FINAL_DIR) || status=1; \
 	exit $$status

@@ -879,7 +879,7 @@ class Core:
         if transfer.response is not None:
             transfer.space = "done"
 
-    # AHB helpers
+    # AHB access
     def post(self, address, write=False, data=0, size=2):
         assert self.transfer is None or self.transfer.response is not None
         self.transfer = Transfer(address, write, data, size)

@@ -19,7 +19,7 @@ seen to fail once on a bad input, which was then removed.
                                                             one flop short: stopped before simulation
    four-state reset (xcheck)   no unknown control output    core_rst_n never asserted: trims unknown in
                                                             reset, while clearing and after
-   equivalence (eqcheck)       EQUIVALENT, 21 s             one nand2 changed to nor2 in a netlist copy:
+   equivalence (equivalence)   EQUIVALENT, 21 s             one nand2 changed to nor2 in a netlist copy:
                                                             NOT-EQUIVALENT, exit 1
    floorplan and scan          147 passed, 0 missed         grid 3 unrotated, a vec_in pin moved and a
    (check-floorplan)                                        flop in bank 1's halo: 8 misses, exit 1

@@ -84,7 +84,7 @@ the layout checks, the early sign-off check of
 the placed layout, the floorplan and scan check, and the equivalence proof
 of the last netlist. `make signoff` rebuilds the layout and runs the whole
 sign-off. Other targets: `make bench` (testbench in Verilator), `make
-bench-sim` (the simulator), `make xcheck`, `make scan-sim`, `make eqcheck`,
+bench-sim` (the simulator), `make xcheck`, `make scan-sim`, `make equivalence`,
 `make synth`, `make place`, `make route`, `make final`, `make handoff`.
 
 Required tools: the `signoff` command, which is the project's sign-off and
