@@ -61,14 +61,56 @@ output_ns = [0.0, 10.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
-# Functional ports keep their budgets while shifting
+# Functional ports keep their func budgets while shifting, as the SDC of
+# both modes shares them.
 [[timing.port]]
-name      = "*"
+name     = "ch_ctx*"
+modes    = ["shift"]
+input_ns = [0.0, 3.5]
+driver   = "sg13g2_buf_4"
+load_ff  = 10
+
+[[timing.port]]
+name     = "ch_edge_*"
+modes    = ["shift"]
+input_ns = [0.0, 3.5]
+driver   = "sg13g2_buf_4"
+load_ff  = 10
+
+[[timing.port]]
+name      = "ch_trim_*"
 modes     = ["shift"]
-input_ns  = [0.0, 3.1]
+output_ns = [0.0, 3.8]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name     = "vec_in*"
+modes    = ["shift"]
+input_ns = [0.0, 3.1]
+driver   = "sg13g2_buf_4"
+load_ff  = 10
+
+[[timing.port]]
+name      = "vec_out*"
+modes     = ["shift"]
 output_ns = [0.0, 3.1]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# Clocks, resets and test controls
+[[timing.port]]
+name   = "*"
+modes  = ["shift"]
+driver = "sg13g2_buf_4"
 
 # ---------------------------------------------------------------------------
 # Scan
