@@ -32,8 +32,9 @@ report_timing_summary $reports _before
 # Repairs
 # ---------------------------------------------------------------------------
 
-# Each net is known by its pins and where their cells stand, so that those
-# that the repairs change lose their wires and are routed again.
+# Each net is known by its pins, their cells' masters and where the cells
+# stand, so that a net on a cell that the repairs add, remove, resize or move
+# loses its wires and is routed again.
 proc net_shapes {} {
     set shapes [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -41,7 +42,8 @@ proc net_shapes {} {
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
+            set master [[$inst getMaster] getName]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:$master@[$inst getLocation] [$inst getOrient]"
         }
         dict set shapes [$net getName] [lsort $pins]
     }
@@ -51,8 +53,10 @@ proc net_shapes {} {
 remove_fillers
 set before [net_shapes]
 set masters [dict create]
+set places  [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places  [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
 
@@ -75,6 +79,22 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+
+# Cells added, removed, resized and moved
+set cells [dict create added 0 removed 0 resized 0 moved 0]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        dict incr cells added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        dict incr cells resized
+    } elseif {[dict get $places $name] ne [$inst getLocation]} {
+        dict incr cells moved
+    }
+}
+dict for {name master} $masters {
+    if {[$block findInst $name] eq "NULL"} { dict incr cells removed }
 }
 
 set touched 0
@@ -107,6 +127,9 @@ foreach line [split [read $drc] \n] {
 }
 close $drc
 set summary [open $reports/checks.rpt w]
+dict for {change count} $cells {
+    puts $summary [format "%-24s %8d" "cells $change" $count]
+}
 puts $summary [format "%-24s %8d" "nets routed again" $touched]
 puts $summary [format "%-24s %8d" "antenna violations" $antennas]
 puts $summary [format "%-24s %8d" "drc markers" $markers]
