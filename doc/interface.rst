@@ -224,7 +224,13 @@ measured under an older trim than the stored ones cannot arrive, because a
 queue and a bank keep the order of each (channel, polarity, context) stream.
 A trim change by a multiple of 4 is not detected by the 2-bit tag. Samples
 from before such a change are then combined with newer ones as if measured
-under the newer trim.
+under the newer trim. Such a trigger writes a value up to
+``ceil(g*|D| / (64*n_t))`` codes away from the one that the same samples would
+give had all been measured under A, where D is the sum over the older
+samples of their trim minus A, for a pin whose edge moves 1 ps per trim
+code. The older samples are at most 7 of the n_t >= 8, so at GAIN 64 a
+change of 4 moves the value by up to 4 codes and a change of 8 by up to 7.
+The trigger clears the half, so the error does not carry into the next one.
 
 Back-to-back operations on one word are taken at full rate. Because the
 macro has no collision handling, a port A read is not issued when port B

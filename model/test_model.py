@@ -7,6 +7,7 @@ import random
 import sys
 
 import ecs
+import tag_study
 from caseio import pack_inputs, pack_outputs, unpack_inputs, unpack_outputs
 from ecs import (CHANNELS, CTRL, ERROR, FALL, IDLE, LANES, OKAY, RISE, STATUS, Core, Grid,
                  Inputs, MergeQueue, bank_address, channel_address, correction, grid_address,
@@ -278,6 +279,16 @@ def test_tag_mismatch_discards():
     assert discarded == 0
     assert request == (0, RISE, 0x10, trim_calc(2, 8, 0x7D, 64))
     assert op.result == 1 << 14
+
+
+def test_mixed_trims_stay_within_bound():
+    # closed loop with trim steps of 4, where the 2-bit tag combines samples
+    updates, _, _ = tag_study.run(tag_study.CHECK_CASE, 2)
+    mixed = [update for update in updates if len(update["trims"]) > 1]
+    assert len(mixed) >= 10, len(mixed)
+    for update in mixed:
+        bound = tag_study.unmixed_bound(update["gain"], update["shift"], update["number"])
+        assert abs(update["new"] - update["ideal"]) <= bound, update
 
 
 # ===========================================================================
