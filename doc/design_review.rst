@@ -54,9 +54,11 @@ budgets through the plan.
                                                                                                                             beside its bank, run R05)
                     context delay and registers.                        beside the bank.
    DR-9   medium    An 80 um input strip held 232 scan flops, 248 port  The strip is about 110 um high and the grids sit    floorplan check (strip height); the
-                    buffers and 31 leaf clock buffers at 69% before     30 um higher. The trim latency is unchanged.        strip's density map after repair is not
-                    repair and hold buffers.                                                                                reported yet, and the ECO trial of hold
-                                                                                                                            buffers on every input path is not run
+                    buffers and 31 leaf clock buffers at 69% before     30 um higher. The trim latency is unchanged.        strip's density after repair is
+                    repair and hold buffers.                                                                                66.8% placed, 72.2% after the clock tree
+                                                                                                                            and 73.3% final, slot 6 at 77.8% (run
+                                                                                                                            R07). The ECO trial of hold buffers on
+                                                                                                                            every input path is not run
    DR-10  medium    The kit's behavioural SRAM model returns old data   Both SRAM wrappers assert that no unguarded         wrapper assertions in every run
                     on a same-edge read and write, so a collision bug   same-word read and write share an edge.
                     passes every RTL simulation.
@@ -90,4 +92,28 @@ run on the design where it was built.
                     per cycle, where 127 is due and is obtained when    total. Samples of another trim are discarded by
                     they arrive in one bundle.                          tag, with the limit that a change by a multiple
                                                                         of 4 is not detected.
+   =====  ========  ==================================================  ==================================================  ===========================================
+
+The bank's trim tag was reviewed once more from the requirements and the
+plan alone, after run R09 showed mixed triggers landing up to 2 codes from
+the unmixed value in steady operation (GAIN 64, noise of 4 ps) and up to 6
+codes after a delay step of 8. The proposal under review widened the tag to
+3 bits and saturated the stored sum to 10 bits.
+
+.. table:: Third review (trim tag)
+
+   =====  ========  ==================================================  ==================================================  ===========================================
+   Id     Severity  Failing case                                        Fix                                                 Cover
+   =====  ========  ==================================================  ==================================================  ===========================================
+   R3-1   high      A proposed 3-bit trim tag, with the stored sum      The proposal is not adopted. The bank half keeps    run R09 (reference model, 16 cases), model
+                    narrowed to 10 bits and saturated, still misses a   the 2-bit tag and the lossless 11-bit sum, and the  check test_mixed_trims_stay_within_bound
+                    trim change by 8 or 16 (up to 7 and 14 codes off    error bound of a mixed trigger is stated in the
+                    at GAIN 64), and 7 stored edges at 100 ps followed  interface specification, section 6.1. A lossless
+                    by one more give a correction of 76 codes where     16-bit format with a wider tag needs an encoder
+                    100 is due, so the result depends on how edges      and decoder in the one-cycle B3 loop and has not
+                    fall into bundles.                                  been tried.
+   R3-2   low       The stored sum read over AHB would no longer be     None needed while the format stays.                 none
+                    the residual sum once saturated, and the plan's
+                    widths and the bank-read description would change
+                    with the format.
    =====  ========  ==================================================  ==================================================  ===========================================
