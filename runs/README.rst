@@ -21,10 +21,11 @@ standard-cell area without macros (1.063 mm2).
    R02   placement             +0.176 ns    0          -0.405 ns  7 edges         n/a                 2.201 mm2
    R04   GDS, whole sign-off   +0.684 ns    0          +0.040 ns  0               0 router, 204 deck  2.312 mm2
    R05   GDS, whole sign-off   +0.543 ns    0          +0.084 ns  0               0 router, 0 deck    2.333 mm2
+   R10   GDS, whole sign-off   +0.543 ns    0          +0.084 ns  0               0 router, 0 deck    2.333 mm2
    ====  ====================  ===========  =========  =========  ==============  ==================  ==========
 
-R01's slack is synthesis' own estimate with wire-load values and no
-placement. R02 has ideal clocks. R04 and R05 are the sign-off command's
+R07 and R09 are studies and have no row. R01's slack is synthesis' own estimate with wire-load values and no
+placement. R02 has ideal clocks. R04, R05 and R10 are the sign-off command's
 figures on the extracted layout. Global-route overflow counts gcell edges
 over the real track capacity, and R04 and R05 exceeded only the adjusted
 capacity that the router is given, with free tracks left.
