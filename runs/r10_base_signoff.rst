@@ -73,13 +73,13 @@ is given below.
    =============  ======  ============================================  =========
    Interface      Budget  Path                                          Slack
    =============  ======  ============================================  =========
-   ``ch_ctx``     3.5 ns  ch_ctx[43] to g_chan[5].chan_in.ctx_q[3]    +2.512ns
-   ``ch_edge_*``  3.5 ns  ch_edge_meas[588] to edge_meas_q[68]        +2.215ns
-   ``ch_trim_*``  3.8 ns  g_chan[7].grid.override to ch_trim_fall[58] +1.408ns
-   ``vec_in``     3.1 ns  vec_in[189] to vec_pipe.north_q[189]        +2.891ns
-   ``vec_out``    3.1 ns  vec_pipe.south_q[196] to vec_out[196]       +3.290ns
-   ``ahb_*`` in   9.0 ns  ahb_hsize[0] to bridge.addr_hold[5]         +8.187ns
-   ``ahb_*`` out  9.0 ns  bridge.fab_resp_error to ahb_hreadyout      +8.209ns
+   ``ch_ctx``     3.5 ns  ch_ctx[43] to g_chan[5].chan_in.ctx_q[3]      +2.512 ns
+   ``ch_edge_*``  3.5 ns  ch_edge_meas[588] to edge_meas_q[68]          +2.215 ns
+   ``ch_trim_*``  3.8 ns  g_chan[7].grid.override to ch_trim_fall[58]   +1.408 ns
+   ``vec_in``     3.1 ns  vec_in[189] to vec_pipe.north_q[189]          +2.891 ns
+   ``vec_out``    3.1 ns  vec_pipe.south_q[196] to vec_out[196]         +3.290 ns
+   ``ahb_*`` in   9.0 ns  ahb_hsize[0] to bridge.addr_hold[5]           +8.187 ns
+   ``ahb_*`` out  9.0 ns  bridge.fab_resp_error to ahb_hreadyout        +8.209 ns
    =============  ======  ============================================  =========
 
 3. Not done
