@@ -257,22 +257,10 @@ clean:
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-HANDOFF_DIR := $(BUILD)/handoff
-
-# LEF, Liberty of each corner, netlist, parasitics, constraints and GDS
-.PHONY: handoff
-handoff: $(FINAL_DEF) $(FINAL_GDS)
-	mkdir -p $(HANDOFF_DIR)
-	for corner in slow fast; do \
-	  CORNER=$$corner FINAL_DIR=$(FINAL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
-	    $(call place_and_route,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$$corner.log) || exit 1; \
-	  cp $(FINAL_DIR)/$$corner.spef $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef; \
-	done
-	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_GDS) $(FINAL_DEF) $(HANDOFF_DIR)/
-	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
+include handoff.mk
 
 include ci.mk
+include eco/eco.mk
 include tb/bench.mk
 include tools/sim.mk
 include tools/checks.mk

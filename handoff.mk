@@ -1,0 +1,134 @@
+# ===========================================================================
+# handoff.mk      hand-off views and clock reports of each revision
+# ===========================================================================
+
+STA         ?= sta
+STA_THREADS := 4
+
+# ---------------------------------------------------------------------------
+# Revisions
+# ---------------------------------------------------------------------------
+
+# The production stepping is an ECO of the base layout, written with the
+# same file names into its own folder, and has constraints of its own.
+HANDOFF_REVISIONS := base production
+
+LAYOUT_base    := $(FINAL_DIR)
+SDC_FUNC_base   = $(SDC_FUNC)
+SDC_SHIFT_base  = $(SDC_SHIFT)
+
+LAYOUT_production    := $(BUILD)/production
+SDC_FUNC_production   = $(ECO_SDC_FUNC)
+SDC_SHIFT_production  = $(ECO_SDC_SHIFT)
+
+LAYOUT_FILES := $(DESIGN).odb $(DESIGN).def $(DESIGN).gds $(DESIGN).v slow.spef fast.spef
+TIMING_FILES := $(DESIGN).odb slow.spef fast.spef
+
+# The layouts are checked, never made here: the base comes from the final
+# stage and the production stepping from its ECO, each with its own target.
+# $(call check_layout,REVISION,FILES)
+define check_layout
+	@for file in $(2); do \
+	  [ -s $(LAYOUT_$(1))/$$file ] || { echo "$(1): $(LAYOUT_$(1))/$$file is missing or empty"; exit 1; }; \
+	done
+endef
+
+# ---------------------------------------------------------------------------
+# Typical corner
+# ---------------------------------------------------------------------------
+
+TYP_LIB        := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_TYP_LIBS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+export TYP_LIB MACRO_TYP_LIBS
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_WORK    := $(HANDOFF_DIR)/work
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/settings.tcl flow/reports.tcl
+
+HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).def $(DESIGN).lef $(DESIGN).v \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
+                 $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc)
+
+# Every view present, and the netlist, parasitics, constraints and models
+# read by a plain timer, without the sign-off command's helpers.
+# $(call check_handoff,REVISION)
+define check_handoff
+	@missing=0; \
+	for view in $(HANDOFF_VIEWS); do \
+	  [ -s $(HANDOFF_DIR)/$(1)/$$view ] || { echo "handoff: $(HANDOFF_DIR)/$(1)/$$view is missing or empty"; missing=1; }; \
+	done; \
+	[ $$missing = 0 ]
+	mkdir -p $(HANDOFF_WORK)/$(1)
+	HANDOFF_STEP=load VIEW_DIR=$(HANDOFF_DIR)/$(1) LAYOUT_DIR=$(LAYOUT_$(1)) \
+	    $(STA) -threads $(STA_THREADS) -no_init -no_splash -exit flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/load.log 2>&1
+	@! grep -E '^(Warning|Error)' $(HANDOFF_WORK)/$(1)/load.log
+	@grep '^handoff: ' $(HANDOFF_WORK)/$(1)/load.log
+	@grep -qx 'handoff: views load' $(HANDOFF_WORK)/$(1)/load.log
+	@ls -l $(HANDOFF_DIR)/$(1)
+endef
+
+.PHONY: handoff $(HANDOFF_REVISIONS:%=handoff-%) $(HANDOFF_REVISIONS:%=handoff-check-%)
+handoff: $(HANDOFF_REVISIONS:%=handoff-%)
+
+# The timing models are written from a copy of the constraints without
+# driving cells, laid out as in the project so that relative sources hold.
+# The mode constraints are written from the project's own, drivers
+# included, with the reference pins of the port budgets resolved.
+$(HANDOFF_REVISIONS:%=handoff-%): handoff-%: $(HANDOFF_SCRIPTS) $(SDC_FILES)
+	@echo "handoff: $*"
+	$(call check_layout,$*,$(LAYOUT_FILES))
+	rm -rf $(HANDOFF_DIR)/$* $(HANDOFF_WORK)/$*
+	mkdir -p $(HANDOFF_DIR)/$*
+	for sdc in $(sort $(SDC_FILES) $(SDC_FUNC_$*) $(SDC_SHIFT_$*)); do \
+	  mkdir -p $(HANDOFF_WORK)/$*/undriven/$$(dirname $$sdc) && \
+	  sed '/^set_driving_cell/d' $$sdc > $(HANDOFF_WORK)/$*/undriven/$$sdc || exit 1; \
+	done
+	! grep -rn set_driving_cell $(HANDOFF_WORK)/$*/undriven
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_STEP=model CORNER=$$corner LAYOUT_DIR=$(LAYOUT_$*) VIEW_DIR=$(HANDOFF_DIR)/$* \
+	  SDC_FUNC=$(HANDOFF_WORK)/$*/undriven/$(SDC_FUNC_$*) SDC_SHIFT=$(HANDOFF_WORK)/$*/undriven/$(SDC_SHIFT_$*) \
+	    $(call place_and_route,flow/handoff.tcl,$(HANDOFF_WORK)/$*/model_$$corner.log) || exit 1; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_STEP=constraints MODE=$$mode LAYOUT_DIR=$(LAYOUT_$*) VIEW_DIR=$(HANDOFF_DIR)/$* \
+	  HANDOFF_REPORT=$(HANDOFF_WORK)/$*/reference_pins_$$mode.rpt SDC_FUNC=$(SDC_FUNC_$*) SDC_SHIFT=$(SDC_SHIFT_$*) \
+	    $(call place_and_route,flow/handoff.tcl,$(HANDOFF_WORK)/$*/constraints_$$mode.log) || exit 1; \
+	done
+	cp $(LAYOUT_$*)/$(DESIGN).gds $(LAYOUT_$*)/$(DESIGN).def $(LAYOUT_$*)/$(DESIGN).v $(HANDOFF_DIR)/$*/
+	for corner in slow fast; do \
+	  cp $(LAYOUT_$*)/$$corner.spef $(HANDOFF_DIR)/$*/$(DESIGN)_$$corner.spef || exit 1; \
+	done
+	$(call check_handoff,$*)
+
+$(HANDOFF_REVISIONS:%=handoff-check-%): handoff-check-%:
+	$(call check_handoff,$*)
+
+# ---------------------------------------------------------------------------
+# Clock reports
+# ---------------------------------------------------------------------------
+
+CLOCKS_DIR    := $(BUILD)/clocks
+CLOCK_CORNERS := slow fast
+
+.PHONY: clock-report $(HANDOFF_REVISIONS:%=clock-report-%)
+clock-report: $(HANDOFF_REVISIONS:%=clock-report-%)
+
+# One corner a session, as in the corner timing
+$(HANDOFF_REVISIONS:%=clock-report-%): clock-report-%: flow/clock_report.tcl flow/settings.tcl flow/reports.tcl $(SDC_FILES)
+	$(call check_layout,$*,$(TIMING_FILES))
+	mkdir -p $(CLOCKS_DIR)/$*
+	for corner in $(CLOCK_CORNERS); do \
+	  rm -f $(CLOCKS_DIR)/$*/clocks_$$corner.rpt; \
+	  CORNER=$$corner LAYOUT_DIR=$(LAYOUT_$*) CLOCK_REPORT=$(CLOCKS_DIR)/$*/clocks_$$corner.rpt \
+	  SDC_FUNC=$(SDC_FUNC_$*) SDC_SHIFT=$(SDC_SHIFT_$*) \
+	    $(call place_and_route,flow/clock_report.tcl,$(CLOCKS_DIR)/$*/clocks_$$corner.log) || exit 1; \
+	  [ -s $(CLOCKS_DIR)/$*/clocks_$$corner.rpt ] || { echo "clock-report: no report at $$corner"; exit 1; }; \
+	done
+	cat $(CLOCKS_DIR)/$*/clocks_*.rpt
