@@ -24,28 +24,33 @@ netlist. The figures below come from that run. `signoff/pending` is empty.
 RTL freeze starts from commit 4159658. After it, an RTL change needs a
 reason from a report, a review or a failing test in its commit message.
 
+Run R10 (commit 6fdf3bc rebuilt from synthesis) passed the whole sign-off
+again with the outline goal, 30 checks, with the figures of R05. It was not
+a clean-checkout `make signoff` and was not recorded. Its routed layout is
+the start of the production stepping's ECO.
+
 Still open:
 
 - The production stepping's ECO (hold uncertainty 60 ps, maximum transition
-  0.8 ns) is not built. The routed layout has no hold miss at 60 ps by the
-  flow's own report, and 52 pins over 0.8 ns at the slow corner.
+  0.8 ns) is scripted in eco/ but has not produced a layout. The sign-off
+  command's timing of its input shows no hold miss at 60 ps (+0.064 ns) and
+  67 pins over 0.8 ns at the slow corner. Release 1.0 is not made.
 - Metal fill and the density rules and the kit's extra DRC rules are not
   run. `make handoff` writes the hand-off views (GDS, DEF, LEF abstract,
-  Liberty at the slow and fast corners, netlist, SPEF, SDC), but the Liberty
-  views are written from the functional constraints with their port drivers,
-  so each arc holds the driver's delay, and no typical view is written.
+  Liberty and SPEF at the slow, typical and fast corners, netlist, SDC) of
+  the base. The production revision's views and the comparison of Liberty
+  arcs with the sign-off figures are not made.
 - A trim change by a multiple of 4 is not detected by the bank's 2-bit tag,
-  so samples from before it can be combined with newer ones (interface
-  section 6.1).
-- Two mutants survive that change nothing at the ports (run R03).
-- The flow's ECO stage finds the nets to reroute by their pins' names and
-  places, so a cell resized in place keeps its old wires. Sign-off's routing
-  check passed on run R05, but the stage should also compare the cells'
-  masters.
+  so samples from before it can be combined with newer ones. Run R09 bounds
+  the error (interface section 6.1), and a reviewed 3-bit format was
+  rejected (design review R3-1).
+- Mutant 94 is proven equivalent for its grid; mutant 7 stays undecided
+  (run R03).
 - Channel 7's queues are placed partly in the vector-bus corridor, about
   600 um from bank 3, and global routing leaves 19 gcell edges one or two
   tracks over the router's adjusted capacity (free tracks remain; detailed
-  routing is clean).
+  routing is clean). Run R07 places 6 of them among channel 7's queues and
+  none in the bus drop zones; no fix was tried.
 
 ## Targets and results
 
