@@ -235,8 +235,11 @@ signoff-layout: $(FINAL_DEF) $(FINAL_GDS)
 # Checks and pictures
 # ---------------------------------------------------------------------------
 
+# The placed layout by default; FLOORPLAN_DEF names a later one.
+FLOORPLAN_DEF ?= $(PLACE_DEF)
+
 check-floorplan: $(PLACE_DB)
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DEF) --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl \
 	    --netlist $(SYNTH_NETLIST) --lef $(SC_LEF) $(MACRO_LEFS)
 
 early: $(PLACE_DB)

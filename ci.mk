@@ -65,11 +65,33 @@ ci-equivalence: final
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole sign-off run and the project's own checks, outside CI
-.PHONY: signoff
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) ; status=$$?; \
+# The whole sign-off of both revisions and the project's own checks on each,
+# outside CI: the base from the final stage, then the production stepping
+# from its ECO. SIGNOFF_FLAGS passes --record or --release to both runs.
+# The four-state reset check runs on the RTL, which both revisions share.
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-base signoff-eco
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: both revisions PASS"; else echo "signoff: FAIL"; fi; \
+	exit $$status
+
+signoff-base: final
+	@echo "=== sign-off: base"
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) ; status=$$?; \
 	$(MAKE) --no-print-directory xcheck scan-sim check-floorplan || status=1; \
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; \
 	$(PYTHON) scripts/check_flow.py --route $(ROUTE_DIR) --final $(FINAL_DIR) || status=1; \
+	exit $$status
+
+signoff-eco: production
+	@echo "=== sign-off: production stepping"
+	signoff run $(ECO_SIGNOFF_CONFIG) -D production=$(PRODUCTION_DIR) -D synth=$(SYNTH_DIR) $(SIGNOFF_FLAGS) ; status=$$?; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PRODUCTION_DIR)/$(DESIGN).v SCAN_DEF=$(PRODUCTION_DEF) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(PRODUCTION_DEF) || status=1; \
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PRODUCTION_DIR)/$(DESIGN).v || status=1; \
+	$(PYTHON) scripts/check_flow.py --route $(ECO_WORK_DIR) --final $(PRODUCTION_DIR) || status=1; \
 	exit $$status

@@ -23,7 +23,7 @@ PRODUCTION_GDS := $(PRODUCTION_DIR)/$(DESIGN).gds
 PRODUCTION_TIMING := $(PRODUCTION_DIR)/reports/timing_slow.rpt $(PRODUCTION_DIR)/reports/timing_fast.rpt
 PRODUCTION_CHANGE := $(PRODUCTION_DIR)/reports/change.rpt
 
-ECO_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/reports.tcl eco/production.tcl
+PRODUCTION_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/reports.tcl eco/production.tcl
 ECO_REPORT  := eco/eco_report.py
 
 .PHONY: production signoff-production signoff-production-layout
@@ -36,7 +36,7 @@ $(BASE_DB) $(BASE_SPEFS): $(FINAL_DEF) ;
 # Input checksums
 # ---------------------------------------------------------------------------
 
-$(ECO_WORK_DIR)/inputs.sha256: FORCE $(BASE_DB) $(BASE_SPEFS) $(ECO_SDC_FILES) $(ECO_SCRIPTS) $(TOOL_INPUTS)
+$(ECO_WORK_DIR)/inputs.sha256: FORCE $(BASE_DB) $(BASE_SPEFS) $(ECO_SDC_FILES) $(PRODUCTION_SCRIPTS) $(TOOL_INPUTS)
 	$(checksum)
 
 $(PRODUCTION_DIR)/inputs.sha256: FORCE $(ECO_WORK_DB) $(FINAL_SCRIPTS) $(TOOL_INPUTS)
