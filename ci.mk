@@ -10,7 +10,7 @@ CI_DIR         := $(BUILD)/ci
 # ---------------------------------------------------------------------------
 
 # Each step runs whatever failed before it, and the summary line counts them.
-CI_STEPS := model function flow routed layout early floorplan equivalence
+CI_STEPS := model function flow routed layout early floorplan equivalence production
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -60,6 +60,13 @@ ci-floorplan: place
 # Last netlist of the flow against the RTL
 ci-equivalence: final
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(FINAL_DIR)/$(DESIGN).v
+
+# Production stepping ECO on the routed base: its change report and the
+# report's own test, router markers and slack, and its netlist against the RTL
+ci-production: final
+	$(MAKE) --no-print-directory eco-report-test production
+	$(PYTHON) scripts/check_flow.py --route $(ECO_WORK_DIR) --final $(PRODUCTION_DIR)
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PRODUCTION_DIR)/$(DESIGN).v
 
 # ---------------------------------------------------------------------------
 # Sign-off

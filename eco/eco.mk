@@ -81,6 +81,11 @@ $(PRODUCTION_CHANGE): $(PRODUCTION_DEF) $(FINAL_DEF) $(ECO_REPORT)
 	@mv $@.new $@
 	@cat $@
 
+# The change report against small layouts with known faults
+.PHONY: eco-report-test
+eco-report-test: $(ECO_REPORT) tests/eco/test_eco_report.py
+	$(PYTHON) tests/eco/test_eco_report.py --report $(ECO_REPORT) --lef $(SC_LEF)
+
 # ---------------------------------------------------------------------------
 # Sign-off of the production layout
 # ---------------------------------------------------------------------------

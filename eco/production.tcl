@@ -85,70 +85,172 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
-repair_design -slew_margin $slew_margin
-load_mode shift
-repair_design -slew_margin $slew_margin
-
 # Both modes hold scan_en and scan_mode constant, so the timer gives their
-# trees no slew, but sign-off reads one on them. Their case analysis is
-# lifted for a last round.
+# trees no slew, but sign-off reads one on them. The base flow kept the scan
+# enable tree from timing repair (dont-touch); here its nets and buffers are
+# freed, and the last round of each repair lifts the case analysis, so that
+# the long branches of the tree, up to 2.8 mm from the west edge, get
+# repeaters.
+set nets [list [[$block findBTerm scan_en] getNet]]
+set freed 0
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![$inst isDoNotTouch]} continue
+        $inst setDoNotTouch 0
+        incr freed
+        lappend nets [[$inst findITerm X] getNet]
+    }
+}
+puts "production: $freed scan enable buffers freed for repair"
+
+proc repair_slew {} {
+    global slew_margin
+    load_mode func
+    repair_design -slew_margin $slew_margin
+    load_mode shift
+    repair_design -slew_margin $slew_margin
+    load_mode func
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design -slew_margin $slew_margin
+}
+
+# ---------------------------------------------------------------------------
+# Repair and placement of new and resized cells
+# ---------------------------------------------------------------------------
+
+# Only the cells that the repairs added or resized may move. A resized cell
+# in a full stretch of rows can find room only far away, so one that moves
+# more than five rows' height goes back to its master and place and is kept
+# from resizing. The repair then leaves its net alone too, so where such a
+# cell drove a load over the target in the signed-off layout, its farther
+# half of loads gets a buffer of its own, placed at their centre.
+set dbu [$block getDbUnitsPerMicron]
+set site_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set max_move [expr {5 * $site_height}]
+set slew_target [expr {$eco_max_transition * (1.0 - $slew_margin / 100.0)}]
+
+proc pin_of {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    get_pins [string map {[ \\[ ] \\]} $name]
+}
+
+# Drivers with a load over the target, lifted case analysis and the
+# signed-off parasitics; the repair's own estimate of a restored net is lower.
 load_mode func
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin $slew_margin
+set_max_transition $slew_target [current_design]
+report_check_types -max_slew -violators > $reports/slew_target_before.rpt
+load_mode func
+set over_target [dict create]
+set report [open $reports/slew_target_before.rpt]
+foreach line [split [read $report] \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> load_name pin_name slew]} continue
+    set load [$block findInst [string map {\\ ""} $load_name]]
+    if {$load eq "NULL"} { error "production: no instance $load_name" }
+    set net [[$load findITerm $pin_name] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [[$iterm getInst] getName]
+        if {![dict exists $over_target $driver] || [dict get $over_target $driver] < $slew} {
+            dict set over_target $driver $slew
+        }
+    }
+}
+close $report
+puts "production: [dict size $over_target] drivers with loads over $slew_target ns"
 
-# The root of the scan enable tree runs from the west edge to the far east
-# of the die, about 2.8 mm, and no driver meets the limit over that length.
-# Its two eastern branches get a repeater at their middle, and that one and
-# the centre branch a second repeater half way from the root.
-proc centre_of {insts} {
+proc split_far_loads {inst} {
+    global over_target
+    set name [$inst getName]
+    if {![dict exists $over_target $name]} { return 0 }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$inst getLocation] driver_x driver_y
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} continue
+            lassign [[$load getInst] getLocation] x y
+            lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $load]
+        }
+    }
+    if {[llength $loads] < 2} { return 0 }
+
+    set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
     set x 0.0
     set y 0.0
-    foreach inst $insts {
-        lassign [$inst getLocation] inst_x inst_y
-        set x [expr {$x + $inst_x}]
-        set y [expr {$y + $inst_y}]
+    set pins {}
+    foreach load $far {
+        set iterm [lindex $load 1]
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x / double($dbu) / [llength $far]}]
+        set y [expr {$y + $load_y / double($dbu) / [llength $far]}]
+        lappend pins [pin_of $iterm]
     }
-    list [expr {$x / [llength $insts] / $dbu}] [expr {$y / [llength $insts] / $dbu}]
+    $inst setDoNotTouch 0
+    insert_buffer -buffer_cell [[$inst getMaster] getName] -location [list $x $y] -load_pins $pins \
+        -buffer_name eco_split -net_name eco_split
+    $inst setDoNotTouch 1
+    puts "production: $name at [dict get $over_target $name] ns, [llength $far] of [llength $loads] loads moved to a new buffer"
+    dict unset over_target $name
+    return 1
 }
-proc driver_of {inst_name} {
-    set input [[[ord::get_db_block] findInst $inst_name] findITerm A]
-    foreach iterm [[$input getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    error "production: $inst_name/A has no driver"
-}
-set east {scan_enable_3_3_buffer scan_enable_3_4_buffer}
-insert_buffer -buffer_cell $root_buffer_master -location [centre_of [lmap name $east { $block findInst $name }]] \
-    -load_pins [lmap name $east { string cat $name /A }] -buffer_name scan_enable_east -net_name scan_enable_east
-set east_repeater [driver_of scan_enable_3_3_buffer]
-set root_driver [driver_of [$east_repeater getName]]
-insert_buffer -buffer_cell $root_buffer_master -location [centre_of [list $root_driver $east_repeater]] \
-    -load_pins [list scan_enable_3_2_buffer/A [$east_repeater getName]/A] \
-    -buffer_name scan_enable_centre -net_name scan_enable_centre
-puts "production: scan enable root [$root_driver getName], repeaters [$east_repeater getName]\
-      [[driver_of scan_enable_3_2_buffer] getName]"
-load_mode func
 
+set restored {}
+for {set round 1} {$round <= 6} {incr round} {
+    repair_slew
+    report_check_types -max_slew -violators > $reports/slew_after.rpt
+    load_mode func
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+        if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+        if {[dict get $places $name] ne [list [$inst getLocation] [$inst getOrient]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set far {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} continue
+        lassign [dict get $places $name] location orient
+        lassign $location base_x base_y
+        lassign [$inst getLocation] x y
+        set move [expr {(abs($x - $base_x) + abs($y - $base_y)) / double($dbu)}]
+        if {$move > $max_move} { lappend far $inst $move }
+    }
+    puts "production: round $round, [expr {[llength $far] / 2}] cells moved more than $max_move um"
+    foreach {inst move} $far {
+        set name [$inst getName]
+        puts "production: $name moved [format %.2f $move] um, restored"
+        if {[[$inst getMaster] getName] ne [dict get $masters $name]} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+        }
+        lassign [dict get $places $name] location orient
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        $inst setDoNotTouch 1
+        if {$inst ni $restored} { lappend restored $inst }
+    }
+
+    set splits 0
+    foreach inst $restored {
+        incr splits [split_far_loads $inst]
+    }
+    if {![llength $far] && !$splits} break
+    if {$round == 6} { error "production: cells still moved or over the slew target after $round rounds" }
+}
 foreach inst $clock_cells {
-    $inst setPlacementStatus PLACED
-}
-
-# ---------------------------------------------------------------------------
-# Placement of new and resized cells
-# ---------------------------------------------------------------------------
-
-# Only the cells that the repairs added or resized may move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
