@@ -8,11 +8,11 @@ hawkweed_ecs,core_area_um2,5.08639e+06
 hawkweed_ecs,die_area_um2,5.19132e+06
 hawkweed_ecs,excepted_endpoints,282
 hawkweed_ecs,exceptions,11
-hawkweed_ecs,hold_slack_ns,0.08418
+hawkweed_ecs,hold_slack_ns,0.084176
 hawkweed_ecs,max_delays_ns,7.692
 hawkweed_ecs,period_ns,7.692
-hawkweed_ecs,power_mw,115.453
-hawkweed_ecs,setup_slack_ns,0.542701
+hawkweed_ecs,power_mw,115.452
+hawkweed_ecs,setup_slack_ns,0.542826
 hawkweed_ecs,synth_cells,96495
 hawkweed_ecs,timed_endpoints,100991
-hawkweed_ecs,wire_length_um,8.00159e+06
+hawkweed_ecs,wire_length_um,8.00162e+06
