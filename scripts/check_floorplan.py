@@ -14,7 +14,7 @@ from collections import defaultdict
 
 ROTATED = {"W", "E", "FW", "FE"}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-BUFFER = re.compile(r"sg13g2_(buf|inv)_\d+$")
+BUFFER = re.compile(r"sg13g2_((buf|inv)_\d+|dlygate4sd\d_1)$")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
 TIE = re.compile(r"sg13g2_tie(hi|lo)$")
 
@@ -128,7 +128,9 @@ def read_def(path):
             continue
         nets[unescape(match.group(1))] = [(unescape(inst), pin) for inst, pin in
                                           re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])]
-        routed_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry))
+        # A via alone names the layer below it; only a segment or a patch is a wire there
+        routed_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)(?:\s+\d+)?\s+\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)"
+                                        r"\s*(?:\(|RECT)", entry))
     return {"units": units, "die": die, "rows": rows, "components": components, "pins": pins,
             "blockages": blockages, "nets": nets, "routed_layers": routed_layers, "special_vias": special_vias}
 

@@ -16,7 +16,7 @@ import sys
 from collections import defaultdict
 
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbp")
-BUFFER = re.compile(r"sg13g2_buf_\d+$")
+BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 PORT = re.compile(r"scan_(in|out)\[(\d+)\]$")
 
