@@ -78,7 +78,7 @@ ROUTE_SCRIPTS     := $(LAYOUT_SCRIPTS) flow/route.tcl
 ECO_SCRIPTS       := $(LAYOUT_SCRIPTS) flow/parasitics.tcl flow/eco.tcl
 FINAL_SCRIPTS     := flow/settings.tcl flow/parasitics.tcl flow/final.tcl
 
-.PHONY: all synth synth-modules floorplan place cts groute route eco final signoff-layout layout-images check-floorplan early images clean FORCE
+.PHONY: all synth synth-modules floorplan place cts groute route eco final signoff-layout layout-images layout-study check-floorplan early images clean FORCE
 all: place
 
 synth:     $(SYNTH_NETLIST)
@@ -252,6 +252,17 @@ images: $(PLACE_DB)
 layout-images: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE_DIR=$(FINAL_DIR)/images \
 	    $(OPENROAD) -gui -no_splash flow/layout_image.tcl > $(FINAL_DIR)/images.log 2>&1
+
+# Overflow edges, drop zones and queue paths of the global route, with the
+# congestion map, the pair 3 cells and the input strip of the routed layout
+STUDY_DIR := $(BUILD)/study
+
+layout-study: $(GROUTE_DB) $(FINAL_DEF) flow/study_groute.tcl flow/study_images.tcl
+	mkdir -p $(STUDY_DIR)
+	GROUTE_DB=$(GROUTE_DB) STUDY_DIR=$(STUDY_DIR) \
+	    $(call place_and_route,flow/study_groute.tcl,$(STUDY_DIR)/study.log)
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) GCELLS=$(STUDY_DIR)/gcells.txt IMAGE_DIR=$(STUDY_DIR)/images \
+	    $(OPENROAD) -gui -no_splash flow/study_images.tcl > $(STUDY_DIR)/images.log 2>&1
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(GROUTE_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR)

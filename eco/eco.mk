@@ -98,3 +98,9 @@ signoff-production: production
 signoff-production-layout: production
 	signoff run $(ECO_SIGNOFF_CONFIG) -D production=$(PRODUCTION_DIR) -D synth=$(SYNTH_DIR) \
 	    --only slack,electrical,frozen,placement,routing --out $(BUILD)/so_eco_layout
+
+# Picture of the production layout
+.PHONY: production-images
+production-images: $(PRODUCTION_DEF)
+	QT_QPA_PLATFORM=offscreen DEF=$(PRODUCTION_DEF) IMAGE_DIR=$(PRODUCTION_DIR)/images \
+	    $(OPENROAD) -gui -no_splash flow/layout_image.tcl > $(PRODUCTION_DIR)/images.log 2>&1

@@ -101,11 +101,32 @@ free site area, in 20 um bins for the worst figures.
 Slot 4 reaches 77.0% and slot 3 76.5% in the final layout, and slot 5 is the
 lowest at 64.2%.
 
-5. Not checked
+6. Pictures
+===========
+
+The pictures below were made by ``make layout-study`` on the base layout
+built from the files of run R12, whose sign-off figures equal R10's. The
+study's listing on it again gives 19 edges over the adjusted capacity by 22
+tracks. The pictures are scaled down for this folder.
+
+The congestion map shows the routing heat map with a 40 um box around each
+overflowing gcell edge and the corridor outlined.
+
+.. image:: r07_congestion.png
+
+The picture of pair 3 shows channel 7's queues (green), channel 6's queues
+(yellow) and bank 3 (cyan), with the corridor east of the line.
+
+.. image:: r07_pair3.png
+
+The picture of the input strip gives the placement density of slots 5 and
+6 in the final layout, with the strip outlined.
+
+.. image:: r07_strip.png
+
+7. Not checked
 ==============
 
-The congestion map and the pictures of pair 3 and of the strip were not
-made on this layout, so none is committed with this record.
 The router's congestion report lists 18 edges where its summary gives 19.
 No region change was tried, and the ECO trial of hold buffers on every input
 path was not run.
