@@ -132,3 +132,18 @@ $(HANDOFF_REVISIONS:%=clock-report-%): clock-report-%: flow/clock_report.tcl flo
 	  [ -s $(CLOCKS_DIR)/$*/clocks_$$corner.rpt ] || { echo "clock-report: no report at $$corner"; exit 1; }; \
 	done
 	cat $(CLOCKS_DIR)/$*/clocks_*.rpt
+
+# ---------------------------------------------------------------------------
+# Timing models against sign-off
+# ---------------------------------------------------------------------------
+
+# A few arcs of each slow-corner model against the slack of the revision's
+# whole sign-off run at the same ports
+SIGNOFF_RUN_base       := $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_RUN_production := $(BUILD)/signoff/$(DESIGN)_eco
+
+.PHONY: liberty-arcs $(HANDOFF_REVISIONS:%=liberty-arcs-%)
+liberty-arcs: $(HANDOFF_REVISIONS:%=liberty-arcs-%)
+
+$(HANDOFF_REVISIONS:%=liberty-arcs-%): liberty-arcs-%: scripts/liberty_arcs.py
+	$(PYTHON) scripts/liberty_arcs.py --lib $(HANDOFF_DIR)/$*/$(DESIGN)_slow.lib --signoff $(SIGNOFF_RUN_$*)
