@@ -200,8 +200,35 @@ proc split_far_loads {inst} {
 }
 
 set restored {}
+# The base's hold repair put delay cells on short paths, and the slew
+# repair swaps a slow one for a buffer, which took up to 160 ps of hold
+# margin from channel inputs. Such a cell gets its delay cell back, and a
+# buffer beside it drives its loads.
+proc keep_delay_cells {} {
+    global masters dbu
+    set block [ord::get_db_block]
+    set kept 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} continue
+        set base_master [dict get $masters $name]
+        if {![string match sg13g2_dlygate* $base_master] || [[$inst getMaster] getName] eq $base_master} continue
+        $inst swapMaster [[ord::get_db] findMaster $base_master]
+        set pins {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} { lappend pins [pin_of $iterm] }
+        }
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_2 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -load_pins $pins -buffer_name eco_after_delay -net_name eco_after_delay
+        incr kept
+    }
+    return $kept
+}
+
 for {set round 1} {$round <= 6} {incr round} {
     repair_slew
+    puts "production: round $round, [keep_delay_cells] delay cells kept, each with a buffer after it"
     report_check_types -max_slew -violators > $reports/slew_after.rpt
     load_mode func
 
