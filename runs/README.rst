@@ -22,13 +22,22 @@ standard-cell area without macros (1.063 mm2).
    R04   GDS, whole sign-off   +0.684 ns    0          +0.040 ns  0               0 router, 204 deck  2.312 mm2
    R05   GDS, whole sign-off   +0.543 ns    0          +0.084 ns  0               0 router, 0 deck    2.333 mm2
    R10   GDS, whole sign-off   +0.543 ns    0          +0.084 ns  0               0 router, 0 deck    2.333 mm2
+   R12   GDS, whole sign-off   +0.543 ns    0          +0.084 ns  0               0 router, 0 deck    2.333 mm2
+   R11a  ECO, whole sign-off   +0.563 ns    0          +0.005 ns  18 edges        0 router, 0 deck    2.334 mm2
+   R11b  ECO, whole sign-off   +0.563 ns    0          +0.014 ns  18 edges        0 router, 0 deck    2.334 mm2
    ====  ====================  ===========  =========  =========  ==============  ==================  ==========
 
 R07 and R09 are studies and have no row. R01's slack is synthesis' own estimate with wire-load values and no
-placement. R02 has ideal clocks. R04, R05 and R10 are the sign-off command's
-figures on the extracted layout. Global-route overflow counts gcell edges
+placement. R02 has ideal clocks. R04, R05, R10, R11 and R12 are the sign-off
+command's figures on the extracted layout. R12 is the clean-checkout base,
+the start of the ECO. R11a and R11b are the two runs of the production
+stepping's ECO on it (record R11), with hold at 60 ps of uncertainty; their
+overflow is that of the ECO's incremental global route against the
+adjusted capacity. Global-route overflow counts gcell edges
 over the real track capacity, and R04 and R05 exceeded only the adjusted
 capacity that the router is given, with free tracks left.
 
-The layout picture in this folder (``layout.png``) is the routed design of
-R05. ``signoff.csv`` holds the figures of the last recorded sign-off run.
+The layout picture in this folder (``layout.png``) is the routed base of
+R12, scaled down. ``signoff.csv`` holds the figures of the last recorded
+sign-off run of each configuration: ``hawkweed_ecs`` from R12 and
+``hawkweed_ecs_eco`` from R11b.

@@ -16,3 +16,20 @@ hawkweed_ecs,setup_slack_ns,0.542826
 hawkweed_ecs,synth_cells,96495
 hawkweed_ecs,timed_endpoints,100991
 hawkweed_ecs,wire_length_um,8.00162e+06
+hawkweed_ecs_eco,bench_edges_per_channel_cycle,8
+hawkweed_ecs_eco,bench_trim_latency_cycles,3
+hawkweed_ecs_eco,bench_updates_per_cycle,4
+hawkweed_ecs_eco,bench_vec_latency_cycles,2
+hawkweed_ecs_eco,cell_area_um2,2.33444e+06
+hawkweed_ecs_eco,core_area_um2,5.08639e+06
+hawkweed_ecs_eco,die_area_um2,5.19132e+06
+hawkweed_ecs_eco,excepted_endpoints,282
+hawkweed_ecs_eco,exceptions,11
+hawkweed_ecs_eco,hold_slack_ns,0.013901
+hawkweed_ecs_eco,max_delays_ns,7.692
+hawkweed_ecs_eco,period_ns,7.692
+hawkweed_ecs_eco,power_mw,115.449
+hawkweed_ecs_eco,setup_slack_ns,0.562811
+hawkweed_ecs_eco,synth_cells,96495
+hawkweed_ecs_eco,timed_endpoints,100991
+hawkweed_ecs_eco,wire_length_um,8.00319e+06
