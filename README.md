@@ -28,7 +28,8 @@ of commit de773c9 it passed the whole sign-off of its own configuration
 checks on its layout and netlist. The ECO repaired the 67 pins over 0.8 ns,
 found no hold miss to repair, and touched 294 of 119,824 cells (0.245%).
 
-RELEASE-STATUS
+Release 1.0 is not yet made: the release bars of the sign-off command
+(`--release`) have not been run on this commit.
 
 `signoff/pending` is empty. RTL freeze starts from commit 4159658.
 
