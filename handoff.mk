@@ -24,8 +24,8 @@ SDC_SHIFT_production  = $(ECO_SDC_SHIFT)
 LAYOUT_FILES := $(DESIGN).odb $(DESIGN).def $(DESIGN).gds $(DESIGN).v slow.spef fast.spef
 TIMING_FILES := $(DESIGN).odb slow.spef fast.spef
 
-# The layouts are checked, never made here: the base comes from the final
-# stage and the production stepping from its ECO, each with its own target.
+# Each revision's layout comes from its own target, the base from the final
+# stage and the production stepping from its ECO, and is checked here.
 # $(call check_layout,REVISION,FILES)
 define check_layout
 	@for file in $(2); do \
@@ -73,6 +73,9 @@ define check_handoff
 	@grep -qx 'handoff: views load' $(HANDOFF_WORK)/$(1)/load.log
 	@ls -l $(HANDOFF_DIR)/$(1)
 endef
+
+handoff-base clock-report-base: final
+handoff-production clock-report-production: production
 
 .PHONY: handoff $(HANDOFF_REVISIONS:%=handoff-%) $(HANDOFF_REVISIONS:%=handoff-check-%)
 handoff: $(HANDOFF_REVISIONS:%=handoff-%)
