@@ -25,6 +25,8 @@ standard-cell area without macros (1.063 mm2).
    R12   GDS, whole sign-off   +0.543 ns    0          +0.084 ns  0               0 router, 0 deck    2.333 mm2
    R11a  ECO, whole sign-off   +0.563 ns    0          +0.005 ns  18 edges        0 router, 0 deck    2.334 mm2
    R11b  ECO, whole sign-off   +0.563 ns    0          +0.014 ns  18 edges        0 router, 0 deck    2.334 mm2
+   R13   base, release         +0.543 ns    0          +0.084 ns  0               0 router, 0 deck    2.333 mm2
+   R13   ECO, release          +0.563 ns    0          +0.014 ns  18 edges        0 router, 0 deck    2.334 mm2
    ====  ====================  ===========  =========  =========  ==============  ==================  ==========
 
 R07 and R09 are studies and have no row. R01's slack is synthesis' own estimate with wire-load values and no
@@ -33,7 +35,8 @@ command's figures on the extracted layout. R12 is the clean-checkout base,
 the start of the ECO. R11a and R11b are the two runs of the production
 stepping's ECO on it (record R11), with hold at 60 ps of uncertainty; their
 overflow is that of the ECO's incremental global route against the
-adjusted capacity. Global-route overflow counts gcell edges
+adjusted capacity. R13 is the release run of both revisions at commit
+1a7178f (release 1.0), one row each. Global-route overflow counts gcell edges
 over the real track capacity, and R04 and R05 exceeded only the adjusted
 capacity that the router is given, with free tracks left.
 

@@ -28,8 +28,14 @@ of commit de773c9 it passed the whole sign-off of its own configuration
 checks on its layout and netlist. The ECO repaired the 67 pins over 0.8 ns,
 found no hold miss to repair, and touched 294 of 119,824 cells (0.245%).
 
-Release 1.0 is not yet made: the release bars of the sign-off command
-(`--release`) have not been run on this commit.
+**Release 1.0 is commit 1a7178f.** A clean checkout of it ran
+`make signoff SIGNOFF_FLAGS=--release`, which passed the sign-off
+command's release bars for both revisions
+(`SIGNOFF PASS hawkweed_ecs: 30 passed` and
+`SIGNOFF PASS hawkweed_ecs_eco: 31 passed`, with the record check) and
+every own check on each, and `make handoff` wrote every view of both
+(run R13). The figures below come from runs R12 and R11b, which R13
+matched within the record check's 2%.
 
 `signoff/pending` is empty. RTL freeze starts from commit 4159658.
 
