@@ -36,16 +36,16 @@ of both revisions and read each back with a plain timer.
 
 .. table:: Release figures of both revisions
 
-   =====================  ================  ==================
-   Figure                 Base              Production
-   =====================  ================  ==================
-   setup slack            +0.543 ns         +0.563 ns
-   hold slack             +0.084 ns (40 ps) +0.014 ns (60 ps)
-   cell area              2.333 mm2         2.334 mm2
-   die area               5,191,325 um2     5,191,325 um2
-   power (workload)       115.45 mW         115.45 mW
-   static IR drop         0.44%             0.43%
-   =====================  ================  ==================
+   =====================  ==================  ==================
+   Figure                 Base                Production
+   =====================  ==================  ==================
+   setup slack            +0.543 ns           +0.563 ns
+   hold slack             +0.084 ns (40 ps)   +0.014 ns (60 ps)
+   cell area              2.333 mm2           2.334 mm2
+   die area               5,191,325 um2       5,191,325 um2
+   power (workload)       115.45 mW           115.45 mW
+   static IR drop         0.44%               0.43%
+   =====================  ==================  ==================
 
 Not run: metal fill, the density rules and the kit's extra DRC rules
 (``extra_rules = false``).
