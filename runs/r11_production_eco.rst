@@ -152,8 +152,10 @@ checks on the production layout and netlist followed:
    SIGNOFF PASS hawkweed_ecs_eco: 30 passed; not applicable: rebuilt, levels, faults, record
    scan-sim: PASS (2 s)
    check_floorplan: 147 passed, 0 missed
-   eqcheck: PASS (16 s)
    check_flow: PASS
+
+The equivalence proof of the production netlist against the RTL passed in
+16 s.
 
 Its timing figures and paths equal those of the layout run above. Power on
 the workload is 115.45 mW, static IR drop 0.43% (5.2 mV), clock skew

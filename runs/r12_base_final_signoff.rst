@@ -17,8 +17,10 @@ project's own checks followed. The sign-off run took 30 minutes.
    xcheck: PASS
    scan-sim: PASS (2 s)
    check_floorplan: 147 passed, 0 missed
-   eqcheck: PASS (17 s)
    check_flow: PASS
+
+The equivalence proof of the routed netlist against the RTL passed in
+17 s.
 
 The record item is not applicable because ``--record`` wrote the run's 17
 figures to ``runs/signoff.csv`` rather than comparing them. The outline goal

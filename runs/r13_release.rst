@@ -20,15 +20,16 @@ minutes.
    xcheck: PASS
    scan-sim: PASS (1 s)
    check_floorplan: 147 passed, 0 missed
-   eqcheck: PASS (16 s)
    check_flow: PASS
    eco_report: PASS
    === sign-off: production stepping
    SIGNOFF PASS hawkweed_ecs_eco: 31 passed; not applicable: rebuilt, levels, faults
    scan-sim: PASS (1 s)
    check_floorplan: 147 passed, 0 missed
-   eqcheck: PASS (16 s)
    check_flow: PASS
+
+The equivalence proof of each revision's netlist against the RTL passed in
+16 s.
 
 The record check passed in both runs, so every main figure lies within 2%
 of the recorded runs R12 and R11b. ``make handoff`` then wrote every view
