@@ -150,3 +150,36 @@ liberty-arcs: $(HANDOFF_REVISIONS:%=liberty-arcs-%)
 
 $(HANDOFF_REVISIONS:%=liberty-arcs-%): liberty-arcs-%: scripts/liberty_arcs.py
 	$(PYTHON) scripts/liberty_arcs.py --lib $(HANDOFF_DIR)/$*/$(DESIGN)_slow.lib --signoff $(SIGNOFF_RUN_$*)
+
+# ---------------------------------------------------------------------------
+# Metal density
+# ---------------------------------------------------------------------------
+
+# Drawn metal of each routing layer over the core of each revision's GDS,
+# against the density rules of the kit's deck, for the chip's fill. The
+# deck lays its process values over its defaults, and so does the script.
+KIT_KLAYOUT    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DENSITY_LAYERS := $(KIT_KLAYOUT)/tech/sg13g2.lyp
+DENSITY_RULES  := $(KIT_KLAYOUT)/tech/drc/rule_decks/sg13g2_tech_default.json \
+                  $(KIT_KLAYOUT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+METAL_DENSITY  := scripts/metal_density.py
+
+metal-density-base: final
+metal-density-production: production
+
+.PHONY: metal-density $(HANDOFF_REVISIONS:%=metal-density-%) metal-density-test
+metal-density: $(HANDOFF_REVISIONS:%=metal-density-%)
+
+$(HANDOFF_REVISIONS:%=metal-density-%): metal-density-%: $(METAL_DENSITY)
+	$(call check_layout,$*,$(DESIGN).gds $(DESIGN).def)
+	@mkdir -p $(LAYOUT_$*)/reports
+	$(KLAYOUT_PYTHON) $(METAL_DENSITY) --gds $(LAYOUT_$*)/$(DESIGN).gds --def $(LAYOUT_$*)/$(DESIGN).def \
+	    --layers $(DENSITY_LAYERS) --rules $(DENSITY_RULES) > $(LAYOUT_$*)/reports/metal_density.rpt.new \
+	    || { cat $(LAYOUT_$*)/reports/metal_density.rpt.new; rm -f $(LAYOUT_$*)/reports/metal_density.rpt.new; exit 1; }
+	@mv $(LAYOUT_$*)/reports/metal_density.rpt.new $(LAYOUT_$*)/reports/metal_density.rpt
+	@cat $(LAYOUT_$*)/reports/metal_density.rpt
+
+# The density script against small layouts with known figures and faults
+metal-density-test: $(METAL_DENSITY) tests/density/test_metal_density.py
+	$(KLAYOUT_PYTHON) tests/density/test_metal_density.py --script $(METAL_DENSITY) \
+	    --layers $(DENSITY_LAYERS) --rules $(DENSITY_RULES)
