@@ -76,7 +76,8 @@ set_design_rules -same_polarity
 # Constraints and clock gates
 # ---------------------------------------------------------------------------
 
-read_sdc -read_dir /opt/signoff $sdc_file
+# A variant's constraints source the project's shared ones.
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $sdc_file
 
 # An instantiated gate whose enable is constant would otherwise be removed.
 # The filter warns (SDC-002) that registers have no cell yet, which does
