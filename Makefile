@@ -41,6 +41,14 @@ SDC_FILES   := $(wildcard constraints/*.sdc)
 
 export SDC_FUNC SDC_SHIFT
 
+# A variant of the design, such as a speed grade, names its own settings and
+# the layout whose outline it keeps. Both then count among every stage's inputs.
+VARIANT_SETTINGS ?=
+OUTLINE_DEF      ?=
+VARIANT_INPUTS   := $(VARIANT_SETTINGS) $(OUTLINE_DEF)
+
+export VARIANT_SETTINGS OUTLINE_DEF
+
 # ---------------------------------------------------------------------------
 # Stage outputs
 # ---------------------------------------------------------------------------
@@ -70,8 +78,8 @@ FLOORPLAN_SCRIPTS := flow/settings.tcl flow/libraries.tcl flow/floorplan.tcl flo
                      flow/macros.tcl flow/scan_swap.tcl flow/regions.tcl flow/pdn.tcl scripts/place_pins.py \
                      doc/interface.rst
 PLACE_SCRIPTS     := flow/settings.tcl flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl \
-                     flow/fanout_trees.tcl $(TOOL_HOOKS)/place.tcl
-LAYOUT_SCRIPTS    := flow/settings.tcl flow/corners.tcl flow/reports.tcl
+                     flow/fanout_trees.tcl flow/scan_enable.tcl $(TOOL_HOOKS)/place.tcl
+LAYOUT_SCRIPTS    := flow/settings.tcl flow/corners.tcl flow/reports.tcl flow/scan_enable.tcl
 CTS_SCRIPTS       := $(LAYOUT_SCRIPTS) flow/cts.tcl $(TOOL_HOOKS)/cts.tcl
 GROUTE_SCRIPTS    := $(LAYOUT_SCRIPTS) flow/groute.tcl
 ROUTE_SCRIPTS     := $(LAYOUT_SCRIPTS) flow/route.tcl
@@ -102,28 +110,28 @@ define checksum
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-$(SYNTH_DIR)/inputs.sha256: FORCE $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(TOOL_INPUTS)
+$(SYNTH_DIR)/inputs.sha256: FORCE $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(TOOL_INPUTS) $(VARIANT_INPUTS)
 	$(checksum)
 
-$(FLOORPLAN_DIR)/inputs.sha256: FORCE $(SYNTH_NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS) $(TOOL_INPUTS)
+$(FLOORPLAN_DIR)/inputs.sha256: FORCE $(SYNTH_NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS) $(TOOL_INPUTS) $(VARIANT_INPUTS)
 	$(checksum)
 
-$(PLACE_DIR)/inputs.sha256: FORCE $(FLOORPLAN_DB) $(SDC_FILES) $(PLACE_SCRIPTS) $(TOOL_INPUTS)
+$(PLACE_DIR)/inputs.sha256: FORCE $(FLOORPLAN_DB) $(SDC_FILES) $(PLACE_SCRIPTS) $(TOOL_INPUTS) $(VARIANT_INPUTS)
 	$(checksum)
 
-$(CTS_DIR)/inputs.sha256: FORCE $(PLACE_DB) $(SDC_FILES) $(CTS_SCRIPTS) $(TOOL_INPUTS)
+$(CTS_DIR)/inputs.sha256: FORCE $(PLACE_DB) $(SDC_FILES) $(CTS_SCRIPTS) $(TOOL_INPUTS) $(VARIANT_INPUTS)
 	$(checksum)
 
-$(GROUTE_DIR)/inputs.sha256: FORCE $(CTS_DB) $(SDC_FILES) $(GROUTE_SCRIPTS) $(TOOL_INPUTS)
+$(GROUTE_DIR)/inputs.sha256: FORCE $(CTS_DB) $(SDC_FILES) $(GROUTE_SCRIPTS) $(TOOL_INPUTS) $(VARIANT_INPUTS)
 	$(checksum)
 
-$(ROUTE_DIR)/inputs.sha256: FORCE $(GROUTE_DB) $(SDC_FILES) $(ROUTE_SCRIPTS) $(TOOL_INPUTS)
+$(ROUTE_DIR)/inputs.sha256: FORCE $(GROUTE_DB) $(SDC_FILES) $(ROUTE_SCRIPTS) $(TOOL_INPUTS) $(VARIANT_INPUTS)
 	$(checksum)
 
-$(ECO_DIR)/inputs.sha256: FORCE $(ROUTE_DB) $(SDC_FILES) $(ECO_SCRIPTS) $(TOOL_INPUTS)
+$(ECO_DIR)/inputs.sha256: FORCE $(ROUTE_DB) $(SDC_FILES) $(ECO_SCRIPTS) $(TOOL_INPUTS) $(VARIANT_INPUTS)
 	$(checksum)
 
-$(FINAL_DIR)/inputs.sha256: FORCE $(ECO_DB) $(FINAL_SCRIPTS) $(TOOL_INPUTS)
+$(FINAL_DIR)/inputs.sha256: FORCE $(ECO_DB) $(FINAL_SCRIPTS) $(TOOL_INPUTS) $(VARIANT_INPUTS)
 	$(checksum)
 
 # ---------------------------------------------------------------------------
@@ -239,8 +247,8 @@ signoff-layout: $(FINAL_DEF) $(FINAL_GDS)
 FLOORPLAN_DEF ?= $(PLACE_DEF)
 
 check-floorplan: $(PLACE_DB)
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl \
-	    --netlist $(SYNTH_NETLIST) --lef $(SC_LEF) $(MACRO_LEFS)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl $(VARIANT_SETTINGS) \
+	    --netlist $(SYNTH_NETLIST) --lef $(SC_LEF) $(MACRO_LEFS) $(if $(OUTLINE_DEF),--outline-def $(OUTLINE_DEF))
 
 early: $(PLACE_DB)
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF)
@@ -275,6 +283,7 @@ include handoff.mk
 
 include ci.mk
 include eco/eco.mk
+include grade150/grade.mk
 include tb/bench.mk
 include tools/sim.mk
 include tools/checks.mk

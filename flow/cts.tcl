@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/reports.tcl
+source flow/scan_enable.tcl
 set stage_dir $env(STAGE_DIR)
 set reports   $stage_dir/reports
 file mkdir $reports
@@ -33,6 +34,35 @@ set cts_options [list -sink_clustering_size $cts_cluster_size]
 source $env(TOOL_HOOKS)/cts.tcl
 clock_tree_synthesis {*}$cts_options
 set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Root delay
+# ---------------------------------------------------------------------------
+
+# Where the settings ask for it, every load of the core clock's root net
+# gets a chain of tree_root_delay buffers at its own place. The registers
+# are then clocked that much later, while a bank branch can still tap the
+# root net, so the banks can be clocked further ahead of the registers.
+set root_buffer [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
+set root_net    [[$root_buffer findITerm X] getNet]
+set root_loads  [lmap iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+}]
+for {set stage 0} {$stage < $tree_root_delay} {incr stage} {
+    set load_index 0
+    foreach iterm $root_loads {
+        lassign [[$iterm getInst] getLocation] x y
+        set name root_delay_${load_index}_$stage
+        insert_buffer -buffer_cell $clock_buffer -load_pins [list [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name
+        incr load_index
+    }
+}
+foreach net [$block getNets] {
+    if {[string match root_delay_* [$net getName]]} { $net setSigType CLOCK }
+}
+puts "cts: [expr {$tree_root_delay * [llength $root_loads]}] root delay buffers on [$root_net getName]"
 
 # ---------------------------------------------------------------------------
 # Early bank clocks
@@ -76,8 +106,8 @@ proc iterm_arrival {iterm} {
 # Builds a chain from tap_net, starting at the point from, to the pins, one
 # buffer per branch_step of the way. Returns its buffers.
 proc build_branch {tap_net from to pins prefix} {
-    global block dbu clock_buffer branch_step
-    set master [[ord::get_db] findMaster $clock_buffer]
+    global block dbu branch_buffer branch_step
+    set master [[ord::get_db] findMaster $branch_buffer]
     lassign $from x0 y0
     lassign $to x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -234,6 +264,7 @@ puts "cts: $small_clocks small clocks given a buffer"
 load_mode func
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
+repair_scan_enable $reports/scan_enable_slew.rpt {load_mode func}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -5,6 +5,7 @@
 source flow/settings.tcl
 source flow/reports.tcl
 source flow/parasitics.tcl
+source flow/scan_enable.tcl
 set stage_dir $env(STAGE_DIR)
 set reports   $stage_dir/reports
 file mkdir $reports
@@ -61,6 +62,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 repair_design -slew_margin $slew_margin
+repair_scan_enable $reports/scan_enable_slew.rpt {load_mode func}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 load_mode shift

@@ -73,6 +73,39 @@ set core_uy [expr {$core_ly + $core_height}]
 set die_ux  [expr {$core_ux + $core_lx}]
 set die_uy  [expr {$core_uy + $core_ly}]
 
+# A variant that must fit the slot of an earlier layout takes its die and
+# core, the core being the box around the rows.
+if {[info exists env(OUTLINE_DEF)] && $env(OUTLINE_DEF) ne ""} {
+    set outline [open $env(OUTLINE_DEF)]
+    set units 0
+    set row_boxes {}
+    while {[gets $outline line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} continue
+        if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+            set die_box [list $x0 $y0 $x1 $y1]
+        }
+        if {[regexp {^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+)} $line -> x y count step]} {
+            lappend row_boxes [list $x $y [expr {$x + $count * $step}]]
+        }
+        if {[string match "COMPONENTS *" $line]} break
+    }
+    close $outline
+    if {$units == 0 || ![info exists die_box] || [llength $row_boxes] == 0} {
+        error "floorplan: no die, units or rows in $env(OUTLINE_DEF)"
+    }
+    if {[lindex $die_box 0] != 0 || [lindex $die_box 1] != 0} {
+        error "floorplan: the die of $env(OUTLINE_DEF) does not start at the origin"
+    }
+    set die_ux  [expr {[lindex $die_box 2] / double($units)}]
+    set die_uy  [expr {[lindex $die_box 3] / double($units)}]
+    set core_lx [expr {[tcl::mathfunc::min {*}[lmap row $row_boxes { lindex $row 0 }]] / double($units)}]
+    set core_ly [expr {[tcl::mathfunc::min {*}[lmap row $row_boxes { lindex $row 1 }]] / double($units)}]
+    set core_ux [expr {[tcl::mathfunc::max {*}[lmap row $row_boxes { lindex $row 2 }]] / double($units)}]
+    set core_uy [expr {[tcl::mathfunc::max {*}[lmap row $row_boxes { lindex $row 1 }]] / double($units) + $row_height}]
+    set core_width  [expr {$core_ux - $core_lx}]
+    set core_height [expr {$core_uy - $core_ly}]
+}
+
 initialize_floorplan -site $place_site \
     -die_area  [list 0 0 $die_ux $die_uy] \
     -core_area [list $core_lx $core_ly $core_ux $core_uy]

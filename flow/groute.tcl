@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/reports.tcl
+source flow/scan_enable.tcl
 set stage_dir $env(STAGE_DIR)
 set reports   $stage_dir/reports
 file mkdir $reports
@@ -54,6 +55,7 @@ report_timing_summary $reports _routes
 # clock tree stage leave them little to do.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
+repair_scan_enable $reports/scan_enable_slew.rpt {load_mode func}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 load_mode shift

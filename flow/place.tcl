@@ -97,6 +97,8 @@ while {[llength $nets]} {
         lappend nets [[$inst findITerm X] getNet]
     }
 }
+source flow/scan_enable.tcl
+repair_scan_enable $stage_dir/reports/scan_enable_slew.rpt {read_sdc $env(SDC_FILE)}
 detailed_placement
 check_placement
 

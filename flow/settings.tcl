@@ -92,12 +92,15 @@ set cts_cluster_size      8
 set cts_max_skew          0.15
 set clock_buffer          sg13g2_buf_8
 set bank_clock_advance    1.0
+set branch_buffer         sg13g2_buf_8
 set branch_step           300.0
+set tree_root_delay       0
 set bank_clock_tolerance  0.05
 set small_clock_sinks     10
 set setup_margin          0.0
 set hold_margin           0.1
 set slew_margin           20
+set scan_enable_repair    0
 set tie_separation        1.0
 
 # ---------------------------------------------------------------------------
@@ -119,3 +122,12 @@ set capacitance_scales    {slow 1.12 fast 0.88}
 set eco_hold_uncertainty  0.06
 set eco_hold_margin       0.03
 set eco_max_transition    0.8
+
+# ---------------------------------------------------------------------------
+# Variant of the design
+# ---------------------------------------------------------------------------
+
+# A speed grade changes some of the values above in a file of its own.
+if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {
+    source $::env(VARIANT_SETTINGS)
+}

@@ -23,9 +23,11 @@ TIE = re.compile(r"sg13g2_tie(hi|lo)$")
 # Readers
 # ---------------------------------------------------------------------------
 
-def read_settings(path):
+def read_settings(paths):
+    """Later files override earlier ones, as the flow sources them."""
     settings = {}
-    for line in open(path, encoding="utf-8"):
+    lines = [line for path in paths for line in open(path, encoding="utf-8")]
+    for line in lines:
         match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
         if match:
             value = match.group(2)
@@ -195,6 +197,23 @@ class Report:
         print(f"note  {text}")
 
 
+def read_outline(path):
+    """Die and core of an earlier layout, from its DEF's header."""
+    header = []
+    for line in open(path, encoding="utf-8"):
+        if line.startswith("COMPONENTS "):
+            break
+        header.append(line)
+    text = "".join(header)
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
+    rows = [(float(x) / units, float(y) / units, int(count), float(step) / units)
+            for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
+    if not rows:
+        raise ValueError(f"no rows in {path}")
+    return {"die": die, "rows": rows}
+
+
 def core_box(design):
     rows = design["rows"]
     lx = min(r[0] for r in rows)
@@ -206,7 +225,7 @@ def core_box(design):
     return lx, ly, ux, uy + site_height
 
 
-def check_area(report, design, lef, settings, core, netlist):
+def check_area(report, design, lef, settings, core, netlist, outline=None):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = macros = 0.0
     for component in design["components"].values():
@@ -233,9 +252,21 @@ def check_area(report, design, lef, settings, core, netlist):
         placed = sum((scan_area if swapped.match(master) else lef[master][0] * lef[master][1]) * count
                      for master, count in counts.items())
         start = placed / core_area
-        report.check(abs(start - settings["core_utilization"]) < 0.005,
-                     f"synthesized cells after the scan swap and macros fill {100 * start:.2f}% of the core, "
-                     f"planned {100 * settings['core_utilization']:.0f}%")
+        if outline:
+            report.note(f"synthesized cells after the scan swap and macros fill {100 * start:.2f}% of the core "
+                        f"taken from the earlier layout")
+        else:
+            report.check(abs(start - settings["core_utilization"]) < 0.005,
+                         f"synthesized cells after the scan swap and macros fill {100 * start:.2f}% of the core, "
+                         f"planned {100 * settings['core_utilization']:.0f}%")
+    if outline:
+        same_die = all(abs(a - b) < 0.001 for a, b in zip(design["die"], outline["die"]))
+        report.check(same_die, f"die {design['die'][2]:.3f} x {design['die'][3]:.3f} um, earlier layout's "
+                               f"{outline['die'][2]:.3f} x {outline['die'][3]:.3f} um")
+        earlier = core_box(outline)
+        same_core = all(abs(a - b) < 0.001 for a, b in zip(core, earlier))
+        report.check(same_core, "core (" + ", ".join(f"{v:.3f}" for v in core) + ") um, earlier layout's ("
+                                + ", ".join(f"{v:.3f}" for v in earlier) + ") um")
 
 
 def check_macros(report, design, lef, settings, core):
@@ -585,9 +616,11 @@ def check_scan(report, design, lef, settings, stage):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="flow settings, then a variant's")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--outline-def", help="earlier layout whose die and core a variant keeps, "
+                        "in place of the planned starting utilization")
     parser.add_argument("--stage", choices=["floorplan", "place"], default="place")
     parser.add_argument("-v", "--verbose", action="store_true", help="print passed checks too")
     args = parser.parse_args()
@@ -596,13 +629,14 @@ def main():
         settings = read_settings(args.settings)
         lef = read_lefs(args.lef)
         design = read_def(args.def_file)
+        outline = read_outline(args.outline_def) if args.outline_def else None
     except (OSError, AttributeError, KeyError, ValueError) as error:
         print(f"check_floorplan: cannot read the inputs: {error}", file=sys.stderr)
         return 2
 
     report = Report(args.verbose)
     core = core_box(design)
-    check_area(report, design, lef, settings, core, args.netlist)
+    check_area(report, design, lef, settings, core, args.netlist, outline)
     check_macros(report, design, lef, settings, core)
     if args.stage == "place":
         check_pairs(report, design, settings, core)
