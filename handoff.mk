@@ -10,8 +10,9 @@ STA_THREADS := 4
 # ---------------------------------------------------------------------------
 
 # The production stepping is an ECO of the base layout, written with the
-# same file names into its own folder, and has constraints of its own.
-HANDOFF_REVISIONS := base production
+# same file names into its own folder, and has constraints of its own. So
+# has the speed grade, which is built in a folder of its own.
+HANDOFF_REVISIONS := base production grade150
 
 LAYOUT_base    := $(FINAL_DIR)
 SDC_FUNC_base   = $(SDC_FUNC)
@@ -20,6 +21,10 @@ SDC_SHIFT_base  = $(SDC_SHIFT)
 LAYOUT_production    := $(BUILD)/production
 SDC_FUNC_production   = $(ECO_SDC_FUNC)
 SDC_SHIFT_production  = $(ECO_SDC_SHIFT)
+
+LAYOUT_grade150    := $(BUILD)/grade150/final
+SDC_FUNC_grade150   = grade150/func.sdc
+SDC_SHIFT_grade150  = grade150/shift.sdc
 
 LAYOUT_FILES := $(DESIGN).odb $(DESIGN).def $(DESIGN).gds $(DESIGN).v slow.spef fast.spef
 TIMING_FILES := $(DESIGN).odb slow.spef fast.spef
@@ -144,6 +149,7 @@ $(HANDOFF_REVISIONS:%=clock-report-%): clock-report-%: flow/clock_report.tcl flo
 # whole sign-off run at the same ports
 SIGNOFF_RUN_base       := $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_RUN_production := $(BUILD)/signoff/$(DESIGN)_eco
+SIGNOFF_RUN_grade150   := $(BUILD)/signoff/$(DESIGN)_150
 
 .PHONY: liberty-arcs $(HANDOFF_REVISIONS:%=liberty-arcs-%)
 liberty-arcs: $(HANDOFF_REVISIONS:%=liberty-arcs-%)
