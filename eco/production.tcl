@@ -28,6 +28,12 @@ set block [ord::get_db_block]
 report_timing_summary $reports _before
 report_check_types -max_slew -violators > $reports/slew_before.rpt
 report_hold_histogram $reports/hold_histogram_before.rpt $eco_hold_uncertainty
+
+set input_hold 1e9
+foreach mode {func shift} {
+    load_mode $mode
+    set input_hold [expr {min($input_hold, [worst_slack -min])}]
+}
 load_mode func
 
 # ---------------------------------------------------------------------------
@@ -126,11 +132,22 @@ proc repair_slew {} {
 # more than five rows' height goes back to its master and place and is kept
 # from resizing. The repair then leaves its net alone too, so where such a
 # cell drove a load over the target in the signed-off layout, its farther
-# half of loads gets a buffer of its own, placed at their centre.
+# half of loads gets a buffer of its own, placed at their centre, and a lone
+# load gets one halfway to it.
 set dbu [$block getDbUnitsPerMicron]
 set site_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set max_move [expr {5 * $site_height}]
 set slew_target [expr {$eco_max_transition * (1.0 - $slew_margin / 100.0)}]
+
+# A larger driver on a long net speeds up every short path through it, by up
+# to 122 ps on a channel input. A resized cell whose paths hold less than the
+# input's worst hold slack plus the margin below goes back to its master as
+# above, so that its net gets a buffer in place of the faster driver. The
+# margin covers the timer here, which sees a changed net on its old wires and
+# read up to 73 ps more hold slack on resized drivers than sign-off.
+set hold_estimate_margin 0.08
+set hold_floor [expr {$input_hold + $hold_estimate_margin}]
+puts "production: worst hold slack [format %.3f $input_hold] ns, resized cells kept above [format %.3f $hold_floor] ns"
 
 proc pin_of {iterm} {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -177,9 +194,9 @@ proc split_far_loads {inst} {
             lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $load]
         }
     }
-    if {[llength $loads] < 2} { return 0 }
+    if {![llength $loads]} { return 0 }
 
-    set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+    set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {max(1, [llength $loads] / 2) - 1}]]
     set x 0.0
     set y 0.0
     set pins {}
@@ -190,8 +207,14 @@ proc split_far_loads {inst} {
         set y [expr {$y + $load_y / double($dbu) / [llength $far]}]
         lappend pins [pin_of $iterm]
     }
+    if {[llength $loads] == 1} {
+        set x [expr {($x + $driver_x / double($dbu)) / 2}]
+        set y [expr {($y + $driver_y / double($dbu)) / 2}]
+    }
+    set buffer [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $buffer]} { set buffer sg13g2_buf_1 }
     $inst setDoNotTouch 0
-    insert_buffer -buffer_cell [[$inst getMaster] getName] -location [list $x $y] -load_pins $pins \
+    insert_buffer -buffer_cell $buffer -location [list $x $y] -load_pins $pins \
         -buffer_name eco_split -net_name eco_split
     $inst setDoNotTouch 1
     puts "production: $name at [dict get $over_target $name] ns, [llength $far] of [llength $loads] loads moved to a new buffer"
@@ -226,6 +249,17 @@ proc keep_delay_cells {} {
     return $kept
 }
 
+set held {}
+proc output_hold {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set slack [get_property [pin_of $iterm] slack_min]
+        if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+    }
+    return $worst
+}
+
 for {set round 1} {$round <= 6} {incr round} {
     repair_slew
     puts "production: round $round, [keep_delay_cells] delay cells kept, each with a buffer after it"
@@ -257,9 +291,33 @@ for {set round 1} {$round <= 6} {incr round} {
         if {$move > $max_move} { lappend far $inst $move }
     }
     puts "production: round $round, [expr {[llength $far] / 2}] cells moved more than $max_move um"
+
+    set short [dict create]
+    foreach mode {func shift} {
+        load_mode $mode
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $masters $name] || [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+            set slack [output_hold $inst]
+            if {$slack < $hold_floor && (![dict exists $short $inst] || $slack < [dict get $short $inst])} {
+                dict set short $inst $slack
+            }
+        }
+    }
+    load_mode func
+    puts "production: round $round, [dict size $short] resized cells under [format %.3f $hold_floor] ns of hold slack"
+
+    set restore {}
     foreach {inst move} $far {
+        lappend restore $inst "moved [format %.2f $move] um"
+    }
+    dict for {inst slack} $short {
+        lappend restore $inst "holds [format %.3f $slack] ns"
+        lappend held [$inst getName]
+    }
+    foreach {inst reason} $restore {
         set name [$inst getName]
-        puts "production: $name moved [format %.2f $move] um, restored"
+        puts "production: $name $reason, restored"
         if {[[$inst getMaster] getName] ne [dict get $masters $name]} {
             $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
         }
@@ -274,12 +332,36 @@ for {set round 1} {$round <= 6} {incr round} {
     foreach inst $restored {
         incr splits [split_far_loads $inst]
     }
-    if {![llength $far] && !$splits} break
+    if {![llength $restore] && !$splits} break
     if {$round == 6} { error "production: cells still moved or over the slew target after $round rounds" }
 }
 foreach inst $clock_cells {
     $inst setPlacementStatus PLACED
 }
+
+# Hold slack behind every added and resized cell, both modes
+set changed_hold [dict create]
+foreach mode {func shift} {
+    load_mode $mode
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+        set slack [output_hold $inst]
+        if {![dict exists $changed_hold $name] || $slack < [dict get $changed_hold $name]} {
+            dict set changed_hold $name $slack
+        }
+    }
+}
+load_mode func
+set hold_file [open $reports/hold_changed.rpt w]
+puts $hold_file "hold slack behind added and resized cells, restored for hold: [llength $held]"
+foreach {name slack} [lsort -stride 2 -index 1 -real $changed_hold] {
+    set master [[[$block findInst $name] getMaster] getName]
+    set base_master [expr {[dict exists $masters $name] ? [dict get $masters $name] : "-"}]
+    puts $hold_file [format "%-40s %-22s %-22s %s" $name $base_master $master \
+                         [expr {$slack < 1e9 ? [format %.3f $slack] : "-"}]]
+}
+close $hold_file
 
 set cells [dict create added 0 removed 0 resized 0 moved 0]
 foreach inst [$block getInsts] {
@@ -337,6 +419,7 @@ set summary [open $reports/checks.rpt w]
 dict for {change count} $cells {
     puts $summary [format "%-24s %8d" "cells $change" $count]
 }
+puts $summary [format "%-24s %8d" "cells restored for hold" [llength $held]]
 puts $summary [format "%-24s %8d" "nets routed again" [llength $rerouted]]
 puts $summary [format "%-24s %8d" "antenna violations" $antennas]
 puts $summary [format "%-24s %8d" "drc markers" $markers]
