@@ -60,8 +60,8 @@ grade-routed: grade
 # timer (one corner a session) and by the sign-off command
 GRADE_PROFILE := $(GRADE_BUILD)/profile
 
-.PHONY: grade-profile
-grade-profile: $(FINAL_DEF)
+.PHONY: grade-profile grade-profile-flow
+grade-profile-flow: $(FINAL_DEF)
 	rm -rf $(GRADE_PROFILE)
 	mkdir -p $(GRADE_PROFILE)
 	for file in $(DESIGN).odb slow.spef fast.spef; do ln -s $(abspath $(FINAL_DIR))/$$file $(GRADE_PROFILE)/$$file; done
@@ -70,5 +70,7 @@ grade-profile: $(FINAL_DEF)
 	    $(call place_and_route,flow/corner_timing.tcl,$(GRADE_PROFILE)/timing_$$corner.log) || exit 1; \
 	done
 	cat $(GRADE_PROFILE)/reports/timing_slow.rpt $(GRADE_PROFILE)/reports/timing_fast.rpt
+
+grade-profile: grade-profile-flow
 	signoff run $(GRADE_CONFIG) -D final=$(FINAL_DIR) -D synth=$(SYNTH_DIR) --only slack,electrical,clocks \
 	    --out $(BUILD)/signoff/grade-profile
