@@ -10,7 +10,7 @@ CI_DIR         := $(BUILD)/ci
 # ---------------------------------------------------------------------------
 
 # Each step runs whatever failed before it, and the summary line counts them.
-CI_STEPS := model function flow routed layout early floorplan equivalence production
+CI_STEPS := model function flow routed layout early floorplan equivalence production density grade
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -68,14 +68,24 @@ ci-production: final
 	$(PYTHON) scripts/check_flow.py --route $(ECO_WORK_DIR) --final $(PRODUCTION_DIR)
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PRODUCTION_DIR)/$(DESIGN).v
 
+# The density script against small layouts with known figures and faults
+ci-density:
+	$(MAKE) --no-print-directory metal-density-test
+
+# The 150 MHz grade's flow through routing in the base outline, with its
+# router markers, antennas and slack
+ci-grade: final
+	$(MAKE) --no-print-directory grade-routed
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole sign-off of both revisions and the project's own checks on each,
-# outside CI: the base from the final stage, then the production stepping
-# from its ECO. SIGNOFF_FLAGS passes --record or --release to both runs.
-# The four-state reset check runs on the RTL, which both revisions share.
+# The whole sign-off of both revisions and of the 150 MHz grade, and the
+# project's own checks on each, outside CI: the base from the final stage,
+# the production stepping from its ECO, and the grade from its own flow
+# (grade150/grade.mk). SIGNOFF_FLAGS passes --record or --release to every
+# run. The four-state reset check runs on the RTL, which all three share.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-base signoff-eco
@@ -83,7 +93,8 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: both revisions PASS"; else echo "signoff: FAIL"; fi; \
+	$(MAKE) --no-print-directory signoff-grade || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: all three PASS"; else echo "signoff: FAIL"; fi; \
 	exit $$status
 
 signoff-base: final
