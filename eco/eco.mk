@@ -99,6 +99,18 @@ signoff-production-layout: production
 	signoff run $(ECO_SIGNOFF_CONFIG) -D production=$(PRODUCTION_DIR) -D synth=$(SYNTH_DIR) \
 	    --only slack,electrical,frozen,placement,routing --out $(BUILD)/so_eco_layout
 
+# The ECO's input: the base layout timed under the production limits
+.PHONY: signoff-eco-input eco-hold-table
+signoff-eco-input: final
+	signoff run $(ECO_SIGNOFF_CONFIG) -D production=$(FINAL_DIR) -D synth=$(SYNTH_DIR) \
+	    --only slack,electrical --out $(BUILD)/so_eco_input
+
+# Hold slack at the fast corner of every endpoint that the ECO changed, from
+# the two runs above; none may end under the input's worst
+eco-hold-table: scripts/hold_compare.py
+	$(PYTHON) scripts/hold_compare.py --before $(BUILD)/so_eco_input/timing --after $(BUILD)/so_eco_layout/timing \
+	    --out $(PRODUCTION_DIR)/reports/hold_changes.csv
+
 # Picture of the production layout
 .PHONY: production-images
 production-images: $(PRODUCTION_DEF)
