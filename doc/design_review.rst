@@ -117,3 +117,33 @@ codes after a delay step of 8. The proposal under review widened the tag to
                     widths and the bank-read description would change
                     with the format.
    =====  ========  ==================================================  ==================================================  ===========================================
+
+
+4. Speed grade review
+=====================
+
+The plan of the 150 MHz speed grade was reviewed once against its
+budgets, at limits and at mode changes. The grade keeps the function, the
+latencies in cycles and the outline of the base, so its findings concern
+the outline, the profile that decides the work, the scan enable tree and
+the trim lookup.
+
+.. table:: Speed grade review
+
+   =====  ========  ==================================================  ==================================================  ===========================================
+   Id     Severity  Failing case                                        Fix                                                 Cover
+   =====  ========  ==================================================  ==================================================  ===========================================
+   SG-1   high      A netlist 0.05% larger than the base's gives a      The die and core are read from the base's layout,   ``[frozen]`` outline, pins and pin order
+                    different die at 62%, so the frozen outline and     and the starting utilization is recorded (62.03%).  against the base layout (run R15); the
+                    pins fail. At the base's die the 62% rule allows    The floorplan check holds the grade to the base's   floorplan check's outline rule, which
+                    only -1.2% to +1.3% of netlist growth.              outline in place of 62%.                            failed on a die 0.48 um narrower (run R15)
+   SG-2   medium    The bank path named as the second worst came from   The grade's own profile, by sign-off and by the     run R14
+                    the flow's report, while sign-off's five worst      flow's timer, decides the work.
+                    paths are all the AHB register read.
+   SG-3   medium    Case analysis hides the scan enable tree from the   The grade's flow lifts the case analysis for the    the flow's enable-tree slew reports at
+                    flow's slew repair, while sign-off reads 1.098 ns   enable tree's slew repair and report.               placement, clock tree, global route and the
+                    at the slow corner against 0.8 ns.                                                                      routed ECO stage; sign-off's electrical
+                                                                                                                            check at every corner (run R15)
+   SG-4   low       A fourth trim-lookup cycle fails the locked         The lookup stays at 3 cycles and closes             the locked testbench on the grade's routed
+                    testbench, which checks 3 cycles.                   physically.                                         netlist (sign-off's gatesim check, run R15)
+   =====  ========  ==================================================  ==================================================  ===========================================
