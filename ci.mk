@@ -113,3 +113,31 @@ signoff-eco: production
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PRODUCTION_DIR)/$(DESIGN).v || status=1; \
 	$(PYTHON) scripts/check_flow.py --route $(ECO_WORK_DIR) --final $(PRODUCTION_DIR) || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# The kit's full DRC deck
+# ---------------------------------------------------------------------------
+
+# Sign-off's drc check with the kit's extra rules, which the release
+# configurations leave out for run time, on each revision's GDS. The
+# configuration is a copy of the revision's own with extra_rules set. Two
+# jobs at a time, since four side by side ran out of memory.
+DRC_FULL_DIR := $(BUILD)/drc_full
+
+.PHONY: drc-full drc-full-base drc-full-production
+drc-full: drc-full-base drc-full-production
+
+drc-full-base: final
+drc-full-production: production
+
+drc-full-base drc-full-production: drc-full-%:
+	mkdir -p $(DRC_FULL_DIR)/config
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_CONFIG_$*) > $(DRC_FULL_DIR)/config/$(notdir $(DRC_CONFIG_$*))
+	grep -qx 'extra_rules = true' $(DRC_FULL_DIR)/config/$(notdir $(DRC_CONFIG_$*))
+	signoff run $(DRC_FULL_DIR)/config/$(notdir $(DRC_CONFIG_$*)) $(DRC_VARS_$*) --only drc -j 2 --out $(DRC_FULL_DIR)/$*
+
+DRC_CONFIG_base        = $(SIGNOFF_CONFIG)
+DRC_CONFIG_production  = $(ECO_SIGNOFF_CONFIG)
+DRC_VARS_base          = -D final=$(FINAL_DIR)
+DRC_VARS_production    = -D production=$(PRODUCTION_DIR)
+
