@@ -98,6 +98,25 @@ proc write_mode_constraints {mode report} {
     set text [read $file]
     close $file
     regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
+
+    # The flow's extraction and sign-off's differ in capacitance net by net,
+    # so the two disagree by up to 28 ps of slack, either way, over the 1,000
+    # worst endpoints at the fast corner. Every clock uncertainty of the view
+    # is raised by a correlation margin to keep it on the safe side.
+    set correlation_margin 0.03
+    set raised 0
+    set lines {}
+    foreach line [split $text \n] {
+        if {[regexp {^set_clock_uncertainty (-setup|-hold) (\S+) (.+)$} $line -> check value clock]} {
+            set line [format "set_clock_uncertainty %s %.6f %s" $check [expr {$value + $correlation_margin}] $clock]
+            incr raised
+        }
+        lappend lines $line
+    }
+    if {$raised != 2 * [llength [all_clocks]]} {
+        error "handoff: $sdc holds $raised clock uncertainties, where each clock needs one for setup and one for hold"
+    }
+    set text [join $lines \n]
     set file [open $sdc w]
     puts -nonewline $file $text
     close $file

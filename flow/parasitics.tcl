@@ -7,9 +7,26 @@
 # rule sets. Writes DIR/slow.spef and DIR/fast.spef.
 proc write_corner_spefs {dir} {
     global env capacitance_scales
+
+    # Vias take their resistance from the database, where setRC.tcl leaves a
+    # tenth of the kit's. The kit's values (ohms a cut, from its technology
+    # LEF) hold for the extraction only, so that later estimates are unchanged.
+    set kit_cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+    set estimates {}
+    foreach {name ohms} $kit_cuts {
+        set layer [[ord::get_db_tech] findLayer $name]
+        if {$layer eq "NULL" || [$layer getType] ne "CUT"} {
+            error "parasitics: the technology has no cut layer $name"
+        }
+        lappend estimates $layer [$layer getResistance]
+        $layer setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $env(PLATFORM_DIR)/IHP_rcx_patterns.rules
     write_spef $dir/nominal.spef
+    foreach {layer ohms} $estimates {
+        $layer setResistance $ohms
+    }
 
     set nominal [open $dir/nominal.spef]
     set text [read $nominal]
