@@ -9,9 +9,24 @@ proc write_corner_spefs {dir} {
     global env capacitance_scales
 
     # Vias take their resistance from the database, where setRC.tcl leaves a
-    # tenth of the kit's. The kit's values (ohms a cut, from its technology
-    # LEF) hold for the extraction only, so that later estimates are unchanged.
-    set kit_cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+    # tenth of the kit's. The kit's values (ohms a cut, read from its
+    # technology LEF) hold for the extraction only, so that later estimates
+    # are unchanged.
+    set lef [open $env(TECH_LEF)]
+    set kit_cuts {}
+    set layer_name ""
+    set cut 0
+    foreach line [split [read $lef] \n] {
+        if {[regexp {^LAYER (\S+)} $line -> layer_name]} { set cut 0 }
+        if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} { set cut 1 }
+        if {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            lappend kit_cuts $layer_name $ohms
+        }
+    }
+    close $lef
+    if {[llength $kit_cuts] != 14} {
+        error "parasitics: [expr {[llength $kit_cuts] / 2}] cut layers with a resistance in $env(TECH_LEF), where 7 are expected"
+    }
     set estimates {}
     foreach {name ohms} $kit_cuts {
         set layer [[ord::get_db_tech] findLayer $name]
