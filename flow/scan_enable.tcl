@@ -29,7 +29,15 @@ proc repair_scan_enable {report_file restore} {
     keep_scan_enable_tree 0
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin $slew_margin
-    report_check_types -max_slew -max_capacitance -violators > $report_file
+    set report [open $report_file w]
+    puts $report "slew and capacitance with scan_en and scan_mode free, after the enable tree's repair"
+    puts $report "worst pin of the design:"
+    close $report
+    report_check_types -max_slew -max_capacitance >> $report_file
+    set report [open $report_file a]
+    puts $report "pins over the limit:"
+    close $report
+    report_check_types -max_slew -max_capacitance -violators >> $report_file
     keep_scan_enable_tree 1
     uplevel #0 $restore
 }
