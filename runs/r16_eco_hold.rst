@@ -41,48 +41,55 @@ lists the hold slack behind every added and resized cell.
 =========
 
 The figures below come from the sign-off command's slack, electrical,
-frozen, placement and routing checks of the production configuration on
-the layout of commit e9bc301 (``make signoff-production-layout``), and
-the change report. Its routing check passed (6 of 6), with no router marker.
+frozen, placement and routing checks of the production configuration
+(``make signoff-production-layout``) and the change report. R16a is the
+layout of commit e9bc301, on the base of run R12. R16b is the same ECO
+script on the base rebuilt with the kit's via resistance in the flow's
+extraction (run R17, commit 4aa8aa5), whose ECO input holds +0.0609 ns at
+its worst. The routing check passed (6 of 6) on both, with no router
+marker, and no pin exceeds 0.8 ns at any corner.
 
-.. table:: Production ECO, R11b against this run
+.. table:: Production ECO, R11b against R16a and R16b
 
    ==================================  ==============  ==============  ==============
-   Figure                              ECO input       R11b            R16
+   Figure                              R11b            R16a            R16b
    ==================================  ==============  ==============  ==============
-   hold slack, fast, all endpoints     +0.0642 ns      +0.0139 ns      +0.0643 ns
-   hold slack, slow                    +0.260 ns       +0.194 ns       +0.259 ns
-   setup slack, slow func              +0.543 ns       +0.563 ns       +0.565 ns
-   worst transition (slow)             1.098 ns        0.703 ns        0.703 ns
-   cells added                         n/a             199             223
-   cells resized                       n/a             94              70
-   cells moved, same master            n/a             1               1
-   cells touched                       n/a             294 (0.245%)    294 (0.245%)
-   cells restored for hold             n/a             0               29
-   hold buffers added                  n/a             0               0
-   largest move                        n/a             14.88 um        14.88 um
-   nets routed again                   n/a             583             583
+   input's worst hold, fast            +0.0642 ns      +0.0642 ns      +0.0609 ns
+   hold slack, fast, all endpoints     +0.0139 ns      +0.0643 ns      +0.0613 ns
+   hold slack, slow                    +0.194 ns       +0.259 ns       +0.245 ns
+   setup slack, slow func              +0.563 ns       +0.565 ns       +0.567 ns
+   worst transition (slow)             0.703 ns        0.703 ns        0.667 ns
+   cells added                         199             223             241
+   cells resized                       94              70              79
+   cells moved, same master            1               1               1
+   cells touched                       294 (0.245%)    294 (0.245%)    321 (0.267%)
+   cells restored for hold             0               29              35
+   hold buffers added                  0               0               0
+   largest move                        14.88 um        14.88 um        14.88 um
+   nets routed again                   583             583             630
    ==================================  ==============  ==============  ==============
 
-The worst hold path of the result, ``vec_in[203]`` into
-``vec_pipe.north_q[203]``, is one that the ECO did not change. The eight
-endpoints that R11b had left under +0.064 ns are given below, with the
-same figures in mode ``shift``.
+The worst hold path of R16a, ``vec_in[203]`` into
+``vec_pipe.north_q[203]``, and that of R16b, ``ch_ctx[55]`` into
+``g_chan[6].chan_in.ctx_q[7]``, are paths whose slack the ECO moved by
+less than 1 ps. The eight endpoints that R11b had left under +0.064 ns are
+given below, with the same figures in mode ``shift``. R16b's input is the
+rebuilt base, so its own input figure stands beside it.
 
 .. table:: Endpoints under +0.064 ns in R11b, hold at the fast corner
 
-   ==============================================  ====================  ==========  ==========  ==========
-   Endpoint                                        Start                 ECO input   R11b        R16
-   ==============================================  ====================  ==========  ==========  ==========
-   ``g_chan[6].chan_in.ctx_q[0]``                  ``ch_ctx[48]``        +0.1364     +0.0139     +0.1511
-   ``g_chan[1].grid.sram.macro/B_DIN[11]``         ``grid.entry[1][3]``  +0.1535     +0.0479     +0.1564
-   ``g_chan[5].chan_in.edge_prog_q[62]``           ``ch_edge_prog[582]`` +0.1337     +0.0481     +0.1860
-   ``g_chan[6].chan_in.edge_pol_q[0]``             ``ch_edge_pol[48]``   +0.1133     +0.0489     +0.1376
-   ``g_chan[6].chan_in.edge_valid_q[1]``           ``ch_edge_valid[49]`` +0.1075     +0.0525     +0.1643
-   ``g_chan[6].chan_in.edge_pol_q[3]``             ``ch_edge_pol[51]``   +0.1240     +0.0547     +0.1694
-   ``g_chan[5].chan_in.edge_meas_q[63]``           ``ch_edge_meas[583]`` +0.1150     +0.0549     +0.1693
-   ``g_chan[5].chan_in.edge_prog_q[72]``           ``ch_edge_prog[592]`` +0.1063     +0.0557     +0.1513
-   ==============================================  ====================  ==========  ==========  ==========
+   ==============================================  ==========  ==========  ==========  ==========  ==========
+   Endpoint                                        R12 input   R11b        R16a        R16b input  R16b
+   ==============================================  ==========  ==========  ==========  ==========  ==========
+   ``g_chan[6].chan_in.ctx_q[0]``                  +0.1364     +0.0139     +0.1511     +0.1361     +0.1344
+   ``g_chan[1].grid.sram.macro/B_DIN[11]``         +0.1535     +0.0479     +0.1564     +0.1941     +0.2026
+   ``g_chan[5].chan_in.edge_prog_q[62]``           +0.1337     +0.0481     +0.1860     +0.1337     +0.1928
+   ``g_chan[6].chan_in.edge_pol_q[0]``             +0.1133     +0.0489     +0.1376     +0.1133     +0.1381
+   ``g_chan[6].chan_in.edge_valid_q[1]``           +0.1075     +0.0525     +0.1643     +0.1075     +0.1639
+   ``g_chan[6].chan_in.edge_pol_q[3]``             +0.1240     +0.0547     +0.1694     +0.1240     +0.1700
+   ``g_chan[5].chan_in.edge_meas_q[63]``           +0.1150     +0.0549     +0.1693     +0.1150     +0.1704
+   ``g_chan[5].chan_in.edge_prog_q[72]``           +0.1063     +0.0557     +0.1513     +0.1063     +0.1523
+   ==============================================  ==========  ==========  ==========  ==========  ==========
 
 3. Every changed path
 =====================
@@ -94,19 +101,23 @@ endpoint whose slack moved by more than 1 ps to
 ``build/production/reports/hold_changes.csv``, with the slack before and
 after. It fails when a changed endpoint ends under the input's worst hold
 slack. On R11b's layout it failed with 16 rows (the 8 endpoints above in
-both modes), and on this run it passed:
+both modes). On R16a and R16b it passed. R16b gave:
 
 .. code-block:: text
 
-   input's worst hold        +0.0642 ns
-   result's worst hold       +0.0643 ns  func vec_pipe.north_q[203]$_DFF_PP0_/D
-   endpoints changed         25591 (16810 lost slack, tolerance 0.001 ns)
-   worst changed endpoint    +0.0696 ns  func g_chan[0].grid.sram.macro/B_BM[15] (before +0.0755)
+   input's worst hold        +0.0609 ns
+   result's worst hold       +0.0613 ns  func g_chan[6].chan_in.ctx_q[7]$_DFF_PP0_/D
+   endpoints changed         19596 (11526 lost slack, tolerance 0.001 ns)
+   worst changed endpoint    +0.0719 ns  func g_chan[0].grid.sram.macro/B_BM[15] (before +0.0756)
    hold_compare: PASS, 0 changed endpoints under the input's worst
 
-The worst changed endpoint lost 5.9 ps on a grid byte-mask input that the
-ECO's new wires pass. A net that the split of far loads shortened makes
-its near loads faster: ``g_chan[3].chan_in.edge_prog_q[80]`` (scan input
-from ``g_lane[5].lane.pol_stage1_q``) lost 170 ps, from +0.262 to
-+0.091 ns. The restore rule does not see such a case, since the driver
-keeps its size, and it stays above the floor by 27 ps.
+R16a gave 25,591 changed endpoints, the worst at +0.0696 ns on the same
+byte-mask pin. The worst changed endpoint lost 3.7 ps in R16b and 5.9 ps
+in R16a, on a grid byte-mask input that the ECO's new wires pass.
+
+A net that the split of far loads shortens makes its near loads faster.
+In R16a ``g_chan[3].chan_in.edge_prog_q[80]`` (scan input from
+``g_lane[5].lane.pol_stage1_q``) lost 170 ps, from +0.262 to +0.091 ns,
+and in R16b ``vec_pipe.south_q[304]`` lost 204 ps, from +0.606 to
++0.403 ns. The restore rule does not see such a case, since the driver
+keeps its size, so the comparison above is the check that covers it.
