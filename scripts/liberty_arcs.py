@@ -22,8 +22,8 @@ import sys
 
 CORNER = "slow_1p08V_125C"
 
-# Clock: period and setup uncertainty in ns
-CLOCKS = {"core_clk": (7.692, 0.25), "fab_clk": (20.0, 0.6)}
+# Clocks whose period and setup uncertainty the sign-off run's constraints give
+CLOCKS = ("core_clk", "fab_clk")
 
 # Port, direction, clock, budget in ns
 PORTS = [
@@ -100,9 +100,14 @@ def lookup(templates, template, rows, point):
 
 def read_signoff(path):
     latencies, slacks = {clock: [] for clock in CLOCKS}, {}
+    periods, uncertainties = {}, {}
     for line in path.read_text().splitlines():
         fields = line.split("\t")
-        if fields[0] == "sink" and fields[1] in CLOCKS:
+        if fields[0] == "sdc" and fields[1] == "create_clock" and fields[3] in CLOCKS:
+            periods[fields[3]] = float(fields[5])
+        elif fields[0] == "sdc" and fields[1] == "set_clock_uncertainty" and fields[2] == "-setup":
+            uncertainties[fields[4]] = float(fields[3])
+        elif fields[0] == "sink" and fields[1] in CLOCKS:
             latencies[fields[1]].append(float(fields[3]))
         elif fields[0] == "slack" and fields[2] in ("setup", "output setup"):
             for pin in (fields[5], fields[6]):
@@ -110,7 +115,11 @@ def read_signoff(path):
                     slacks[pin] = min(slacks.get(pin, float("inf")), float(fields[4]))
     if not all(latencies.values()) or not slacks:
         raise ValueError(f"{path}: no register clock arrivals or no port slack")
-    return {clock: statistics.mean(values) for clock, values in latencies.items()}, slacks
+    missing = [clock for clock in CLOCKS if clock not in periods or clock not in uncertainties]
+    if missing:
+        raise ValueError(f"{path}: no period or setup uncertainty of {', '.join(missing)}")
+    clocks = {clock: (periods[clock], uncertainties[clock]) for clock in CLOCKS}
+    return {clock: statistics.mean(values) for clock, values in latencies.items()}, slacks, clocks
 
 
 # ---------------------------------------------------------------------------
@@ -127,15 +136,15 @@ def main():
 
     text = pathlib.Path(args.lib).read_text()
     templates = read_templates(text)
-    latencies, slacks = read_signoff(pathlib.Path(args.signoff) / "timing" / "func" / CORNER / "sta.tsv")
+    latencies, slacks, clocks = read_signoff(pathlib.Path(args.signoff) / "timing" / "func" / CORNER / "sta.tsv")
     point = {"related_pin_transition": args.slew_ns, "constrained_pin_transition": args.slew_ns,
              "input_net_transition": args.slew_ns, "total_output_net_capacitance": args.load_ff / 1000.0}
 
-    for clock, (period, uncertainty) in CLOCKS.items():
+    for clock, (period, uncertainty) in clocks.items():
         print(f"{clock}: register clock mean {latencies[clock]:.3f} ns, period {period} ns, uncertainty {uncertainty} ns")
     print(f"{'port':<20} {'arc':<22} {'Liberty':>8} {'sign-off':>9} {'slack':>7}")
     for pin, direction, clock, budget in PORTS:
-        period, uncertainty = CLOCKS[clock]
+        period, uncertainty = clocks[clock]
         latency = latencies[clock]
         if pin not in slacks:
             raise ValueError(f"no sign-off slack at {pin}")
