@@ -9,15 +9,17 @@ Hawkweed-ECS integration notes
 Hawkweed-ECS is one flat block in IHP SG13G2 with 12 two-port SRAM macros,
 clocked at 130 MHz (``core_clk``) and 50 MHz (``fab_clk``). It ships in
 two revisions, the base and the production stepping, which is an ECO of
-the base's routed database. Figures marked R12 come from the final sign-off
-of the base, and figures marked R11 from that of the production stepping.
-Both passed.
+the base's routed database, and in a 150 MHz speed grade that drops into
+the base's slot (section 11). Figures marked R18 come from the release
+sign-off of all three from one clean checkout, which passed.
 
 1. Outline and pins
 ===================
 
 The die is 3,208.8 x 1,617.8 um (5.19 mm2) with a core of 3,188.6 x
-1,595.2 um. Pins lie on three sides, as the table below gives.
+1,595.2 um. Pins lie on three sides, as the table below gives. The
+production stepping and the speed grade have the same outline, pins and
+pin order, which sign-off's frozen check holds against the base.
 
 .. table:: Pin sides
 
@@ -39,49 +41,49 @@ The block's supply pins are its TopMetal2 horizontal straps (4.0 um wide,
 75.6 um pitch). The chip's grid must connect every strap from above or at
 the strap ends. The static drop limit is 3% of the supply per rail. The
 block's own drop, fed over its 21 TopMetal2 pin shapes rather than the
-chip's bumps, was 0.44% (5.2 mV) in R12 and 0.43% (5.2 mV) in R11, which
+chip's bumps, was 0.44% (5.2 mV) in the base, 0.43% (5.2 mV) in the
+production stepping and 0.31% (3.7 mV) in the speed grade (R18), which
 leaves the rest of the budget to the chip's grid.
 
 3. Clocks
 =========
 
 Both clocks enter on the west side and are asynchronous to each other. The
-insertion delay and skew below were measured on the base layout by the
+insertion delay and skew below were measured on the R18 layouts by the
 clock report (``make clock-report``) in mode func, with the rising edge
 midway between early and late.
 
-.. table:: Clock insertion delay, base revision (R12 layout)
+.. table:: Clock insertion delay, base revision
 
    ===================  =====  ==========  ========  ==========  ========
    Sinks                Pins   Slow mean   Slow      Fast mean   Fast
                                            skew                  skew
    ===================  =====  ==========  ========  ==========  ========
-   core_clk registers   19527  2.260 ns    0.218 ns  0.921 ns    0.086 ns
-   core_clk grid SRAMs  16     2.240 ns    0.092 ns  0.909 ns    0.040 ns
-   core_clk bank SRAMs  8      1.165 ns    0.173 ns  0.483 ns    0.071 ns
-   fab_clk registers    76     0.760 ns    0.013 ns  0.326 ns    0.003 ns
+   core_clk registers   19527  2.339 ns    0.213 ns  1.013 ns    0.090 ns
+   core_clk grid SRAMs  16     2.321 ns    0.087 ns  1.003 ns    0.046 ns
+   core_clk bank SRAMs  8      1.208 ns    0.196 ns  0.533 ns    0.104 ns
+   fab_clk registers    76     0.793 ns    0.011 ns  0.362 ns    0.005 ns
    ===================  =====  ==========  ========  ==========  ========
 
-The four bank macros are clocked on early branches that tap the tree 1.02
-to 1.20 ns ahead of the register mean at the slow corner (0.41 to 0.48 ns
+The four bank macros are clocked on early branches that tap the tree 1.05
+to 1.24 ns ahead of the register mean at the slow corner (0.43 to 0.54 ns
 at fast), because the bank read does not close on a balanced tree. The
 chip's tree must treat ``core_clk`` as one sink with the insertion delay
 above and must not balance into the block.
 
 The ECO leaves the clock tree as it is. The production layout's report
-differs from the base's by at most 9 ps, in the register skew, as the
-table below gives.
+differs from the base's by at most 3 ps, as the table below gives.
 
-.. table:: Clock insertion delay, production revision (R11 layout)
+.. table:: Clock insertion delay, production revision
 
    ===================  =====  ==========  ========  ==========  ========
    Sinks                Pins   Slow mean   Slow      Fast mean   Fast
                                            skew                  skew
    ===================  =====  ==========  ========  ==========  ========
-   core_clk registers   19527  2.261 ns    0.225 ns  0.922 ns    0.086 ns
-   core_clk grid SRAMs  16     2.240 ns    0.089 ns  0.909 ns    0.039 ns
-   core_clk bank SRAMs  8      1.165 ns    0.175 ns  0.483 ns    0.071 ns
-   fab_clk registers    76     0.761 ns    0.013 ns  0.327 ns    0.003 ns
+   core_clk registers   19527  2.339 ns    0.216 ns  1.013 ns    0.091 ns
+   core_clk grid SRAMs  16     2.321 ns    0.086 ns  1.003 ns    0.046 ns
+   core_clk bank SRAMs  8      1.208 ns    0.197 ns  0.533 ns    0.105 ns
+   fab_clk registers    76     0.794 ns    0.011 ns  0.362 ns    0.005 ns
    ===================  =====  ==========  ========  ==========  ========
 
 4. Port timing
@@ -90,29 +92,28 @@ table below gives.
 Input and output delays count from the mean register clock arrival of
 their clock. The written constraints name one register clock pin per clock
 as the reference. The table below gives each interface's budget and the
-worst setup slack at the slow corner in mode func.
+worst setup slack at the slow corner in mode func (R18).
 
 .. table:: Port budgets
 
-   =============  =====  ==========  ==========  ==========
-   Interface      Clock  External    Base (R12)  Production
-                                                 (R11)
-   =============  =====  ==========  ==========  ==========
-   ``ch_ctx*``    core   3.5 ns in   +2.512 ns   +2.512 ns
-   ``ch_edge_*``  core   3.5 ns in   +2.215 ns   +2.249 ns
-   ``ch_trim_*``  core   3.8 ns out  +1.408 ns   +1.645 ns
-   ``vec_in``     core   3.1 ns in   +2.891 ns   +2.889 ns
-   ``vec_out``    core   3.1 ns out  +3.290 ns   +3.291 ns
-   ``ahb_*`` in   fab    9.0 ns in   +8.187 ns   +8.189 ns
-   ``ahb_*`` out  fab    9.0 ns out  +8.208 ns   +8.208 ns
-   =============  =====  ==========  ==========  ==========
+   =============  =====  ==========  =========  ==========  ===============
+   Interface      Clock  External    Base       Production  Grade (150 MHz)
+   =============  =====  ==========  =========  ==========  ===============
+   ``ch_ctx*``    core   3.5 ns in   +2.512 ns  +2.505 ns   +1.506 ns
+   ``ch_edge_*``  core   3.5 ns in   +2.215 ns  +2.208 ns   +1.325 ns
+   ``ch_trim_*``  core   3.8 ns out  +1.408 ns  +1.661 ns   +0.592 ns
+   ``vec_in``     core   3.1 ns in   +2.891 ns  +2.884 ns   +1.892 ns
+   ``vec_out``    core   3.1 ns out  +3.291 ns  +3.292 ns   +2.222 ns
+   ``ahb_*`` in   fab    9.0 ns in   +8.187 ns  +8.189 ns   +7.730 ns
+   ``ahb_*`` out  fab    9.0 ns out  +8.209 ns  +8.208 ns   +8.202 ns
+   =============  =====  ==========  =========  ==========  ===============
 
-The worst setup slack over every mode and corner is +0.543 ns in the base
-and +0.563 ns in the production stepping. The worst hold slack is +0.084 ns
-in the base at 40 ps of uncertainty and +0.014 ns in the production
-stepping at 60 ps, both at the fast corner on channel inputs or the vector
-bus. A chip that adds hold margin at the channel ports must account for the
-production stepping's thin margin there.
+The worst setup slack over every mode and corner is +0.547 ns in the
+base, +0.567 ns in the production stepping and +0.206 ns
+in the speed grade at 6.667 ns. The worst hold slack at the fast corner is
++0.081 ns in the base at 40 ps of uncertainty, +0.061 ns in
+the production stepping and +0.076 ns in the speed grade at 60 ps, on
+channel inputs or the vector bus.
 
 5. Resets
 =========
@@ -142,32 +143,37 @@ are 0 in operation and 1 during shift, at 25 MHz on both clocks.
 ============
 
 The production stepping is an ECO of the base's routed database with a hold
-uncertainty of 60 ps and a maximum transition of 0.8 ns. Pins and outline
-are the same. The table below gives how each is rebuilt.
+uncertainty of 60 ps and a maximum transition of 0.8 ns. The speed grade
+is the same RTL built anew at 6.667 ns in the base's die and core. The
+table below gives how each is rebuilt.
 
 .. table:: Revisions
 
-   ==========  ===========================  ====================  ======================================
-   Revision    Constraints                  Rebuilt by            Sign-off configuration
-   ==========  ===========================  ====================  ======================================
-   base        ``constraints/``             ``make final``        ``signoff/hawkweed_ecs.toml``
-   production  ``eco/`` over the base's     ``make production``   ``signoff/hawkweed_ecs_eco.toml``
-   ==========  ===========================  ====================  ======================================
+   ==========  ============================  =====================  ======================================
+   Revision    Constraints                   Rebuilt by             Sign-off configuration
+   ==========  ============================  =====================  ======================================
+   base        ``constraints/``              ``make final``         ``signoff/hawkweed_ecs.toml``
+   production  ``eco/`` over the base's      ``make production``    ``signoff/hawkweed_ecs_eco.toml``
+   grade       ``grade150/`` over the base's ``make grade``         ``signoff/hawkweed_ecs_150.toml``
+   ==========  ============================  =====================  ======================================
 
 The ECO repaired transitions only, because no hold miss appeared at 60 ps.
-It added 199 cells, resized 94 and moved one more, 294 of 119,824 cells
-(0.245%), with the largest move 14.88 um, and added no hold buffer. Setup
-is met at every corner with the base's uncertainties. The netlist is proven
-equivalent to the same RTL, and ports, pins, outline, macros, power grid
-and clock tree are unchanged, so the same abstract serves both revisions.
-Run R11 gives the details.
+It added 241 cells, resized 79 and moved one more, 321 of 119,824 cells
+(0.267%), with the largest move 14.88 um, and added no hold buffer. A
+resized cell whose short path fell under the floor went back to its
+master, and its long net got a buffer of its own (35 cells), so that no
+endpoint that the ECO changed ends under the input's worst hold slack
+(run R16). Setup is met at every corner with the base's uncertainties. The
+netlist is proven equivalent to the same RTL, and ports, pins, outline,
+macros, power grid and clock tree are unchanged, so the same abstract
+serves both revisions.
 
 8. Hand-off views
 =================
 
 ``make handoff`` writes the views of each revision to
-``build/handoff/base`` and ``build/handoff/production``, with the file
-names below.
+``build/handoff/base``, ``build/handoff/production`` and
+``build/handoff/grade150``, with the file names below.
 
 .. table:: Views
 
@@ -184,11 +190,40 @@ names below.
 Each timing model is written in its own session from constraints without
 port driving cells. It holds port arcs and checks but leaves out exceptions
 with ``-through`` or ``-to``, so it may be too tight. The SRAMs are timed
-with the kit's Liberty views at each corner (fast at -55 C). The views are
-read back by a plain timer, which gave a worst slow setup slack of
-+0.476 ns against +0.543 ns in R12 for the base, and +0.505 ns against
-+0.563 ns for the production stepping. The cause of the difference was not
-found.
+with the kit's Liberty views at each corner (fast at -55 C).
+
+The flow's extraction, which writes the handed-off SPEF, took a tenth of
+the kit's via resistance from the platform's settings until release 1.1,
+so the views of release 1.0 gave 0.06 to 0.07 ns less slow setup slack
+than sign-off, and up to 26 ps more at the typical and fast corners (run
+R17). The extraction now uses the kit's cut resistance from its technology
+LEF. The two extraction engines still differ net by net in capacitance
+(the flow's is 2.4% higher in all, 8.3% on clock nets), so every clock
+uncertainty of the handed-off SDC is raised by a correlation margin of
+30 ps. Read back by a plain timer, the R18 views give the worst slack below
+against sign-off.
+
+.. table:: Hand-off views read back against sign-off, mode func, R18
+
+   =======  =====  =========  =============  ==========  ===============  ===================  ==========  ==========  ==============  ==========
+   Corner   Check  Base view  Base sign-off  Difference  Production view  Production sign-off  Difference  Grade view  Grade sign-off  Difference
+   =======  =====  =========  =============  ==========  ===============  ===================  ==========  ==========  ==============  ==========
+   slow     setup  +0.426     +0.547         -0.121      +0.453           +0.567               -0.114      +0.228      +0.206          +0.022
+   slow     hold   +0.236     +0.267         -0.031      +0.217           +0.245               -0.028      +0.236      +0.260          -0.024
+   typical  setup  +2.269     +2.281         -0.012      +2.396           +2.416               -0.020      +1.352      +1.395          -0.043
+   typical  hold   +0.133     +0.167         -0.034      +0.113           +0.146               -0.033      +0.124      +0.158          -0.034
+   fast     setup  +2.767     +2.786         -0.019      +2.829           +2.851               -0.022      +1.822      +1.858          -0.036
+   fast     hold   +0.058     +0.081         -0.023      +0.038           +0.061               -0.023      +0.045      +0.076          -0.031
+   =======  =====  =========  =============  ==========  ===============  ===================  ==========  ==========  ==============  ==========
+
+Every view of the base and the production stepping is pessimistic at its
+worst path, by 12 to 121 ps. The grade's slow setup view is 22 ps
+optimistic: it reads bank 3's read into ``b3_read_data`` at +0.23 ns where
+sign-off gives +0.206 ns, while its other views are pessimistic by 24 to
+43 ps. The chip team should time the grade's bank reads with 25 ps more
+margin than the view gives. The bridge crossings under ``set_max_delay``
+take no clock uncertainty, so in mode ``shift`` the views read them 3 to
+14 ps under sign-off (run R17). The Liberty models carry no margin.
 
 The table below compares arcs of the slow models with the figures that the
 sign-off runs imply at the same ports (``make liberty-arcs``). For an input,
@@ -196,36 +231,137 @@ the implied setup to the clock port is T - (L + B + slack), with L the mean
 register clock arrival and B the budget. For an output, the implied clock
 to output is T + L - B - U - slack, with U the setup uncertainty. The models
 hold neither the uncertainty nor the port driver, and sign-off adds a 5%
-derate, so its figures are 0.15 to 0.55 ns larger.
+derate, so its figures are larger by 0.07 to 0.59 ns in the base and the
+production stepping. In the grade, whose budgets take a larger share of
+its period, the ``vec_out`` model arc is 0.04 ns above sign-off's figure
+and the others 0.04 to 0.43 ns below it. The grade's ``ahb_hsize[0]``
+has no row in its sign-off table, whose worst AHB input is
+``ahb_haddr[0]``.
 
-.. table:: Liberty arcs against sign-off, slow corner
+.. table:: Liberty arcs against sign-off, slow corner (R18)
 
-   ======================  ====================  ========  ========  ==========  ==========
-   Port                    Arc                   Base      Base      Production  Production
-                                                 model     sign-off  model       sign-off
-   ======================  ====================  ========  ========  ==========  ==========
-   ``ch_ctx[43]``          setup                 -0.881    -0.588    -0.884      -0.593
-   ``ch_edge_meas[588]``   setup                 -0.590    -0.291    -0.626      -0.330
-   ``vec_in[189]``         setup                 -0.905    -0.567    -0.907      -0.570
-   ``ahb_hsize[0]``        setup                 1.475     2.024     1.468       2.020
-   ``ch_trim_fall[58]``    clock to output       4.312     4.502     4.100       4.270
-   ``vec_out[196]``        clock to output       3.168     3.320     3.170       3.324
-   ``ahb_hreadyout``       clock to output       2.807     2.981     2.809       2.982
-   ======================  ====================  ========  ========  ==========  ==========
+   =====================  ===============  ==========  =============  ================  ===================  ===========  ==============
+   Port                   Arc              Base model  Base sign-off  Production model  Production sign-off  Grade model  Grade sign-off
+   =====================  ===============  ==========  =============  ================  ===================  ===========  ==============
+   ``ch_ctx[43]``         setup            -0.978      -0.588         -0.975            -0.585               -0.799       -0.378
+   ``ch_edge_meas[588]``  setup            -0.683      -0.291         -0.679            -0.288               -0.863       -0.442
+   ``vec_in[189]``        setup            -0.987      -0.568         -0.983            -0.564               -0.892       -0.461
+   ``ahb_hsize[0]``       setup            1.439       2.024          1.433             2.021                n/a          n/a
+   ``ch_trim_fall[58]``   clock to output  4.400       4.502          4.174             4.253                4.024        4.060
+   ``vec_out[196]``       clock to output  3.247       3.319          3.249             3.322                2.945        2.906
+   ``ahb_hreadyout``      clock to output  2.858       2.981          2.859             2.982                2.745        2.926
+   =====================  ===============  ==========  =============  ================  ===================  ===========  ==============
 
-The model figures are in ns at 40 ps transitions and a 10 fF load. The
-production figures were read from its layout sign-off run (slack and
-electrical), whose timing equals that of the whole run.
+The model figures are in ns at 40 ps transitions and a 10 fF load.
 
-9. Known limits
-===============
+9. Fill and density
+===================
 
+The block is handed off without metal fill. The chip's fill and its
+density checks must cover the block's area. The table below gives the
+drawn metal of each routing layer over the block's core (5.086 mm2) and
+the lowest and highest share in the kit's density windows of 800 um at a
+step of 400 um, measured on the R18 base GDS by ``make metal-density``.
+The production stepping differs by at most 0.04 points.
+
+.. table:: Metal density over the core, base, before fill
+
+   ==========  ===========  ===========  ===========  ====================
+   Layer       Core         Window min   Window max   Kit's rule (min/max)
+   ==========  ===========  ===========  ===========  ====================
+   Metal1      30.88%       27.85%       32.38%       35/60% chip, 25/75% window
+   Metal2      15.46%       9.21%        18.29%       35/60% chip, 25/75% window
+   Metal3      18.72%       10.02%       21.92%       35/60% chip, 25/75% window
+   Metal4      19.49%       11.91%       22.13%       35/60% chip, 25/75% window
+   Metal5      12.66%       8.49%        17.86%       35/60% chip, 25/75% window
+   TopMetal1   14.64%       11.76%       16.15%       25/70% chip
+   TopMetal2   10.53%       10.50%       10.50%       25/70% chip
+   ==========  ===========  ===========  ===========  ====================
+
+Before fill, every layer lies under the kit's minimum over the whole area
+(rules M1.j to M5.j, TM1.c, TM2.c), and Metal2 to Metal5 under the window
+minimum (M2Fil.h to M5Fil.h). No maximum is reached. The lowest windows
+lie in the north-east corner for Metal2 to Metal4, where the vector bus
+corridor holds few cells, and in the north row, over the banks, for
+Metal5. The speed grade's layers lie within 0.4 points of the base's over
+the core (Metal1 31.01%, Metal2 15.66%), and its lowest window is Metal2's
+at 9.05% (``build/grade150/final/reports/metal_density.rpt``).
+
+10. Design rule checks
+======================
+
+Every sign-off run checks each GDS with the kit's main rules, and the
+release configurations leave the kit's extra rules out for run time.
+``make drc-full`` runs sign-off's drc check with them on each revision's
+GDS, from a copy of the revision's configuration with ``extra_rules``
+set. It ran first on the layouts of release 1.0 (commit 1a7178f), with four
+jobs for each revision side by side. The kit's main rules and the first
+five and three of its six extra rule groups gave no marker, but the
+machine ran out of memory and one extra group of each run was stopped
+(group 0 on the base, group 4 on the production stepping), so those
+rules, and groups 0 and 5 of the production stepping, did not run. A
+second run on the release 1.1 layouts (commit 80d87be), at two jobs,
+takes the extra rules in one pass of about an hour or more; its result is
+given in run R18. The release runs pass the main rules on all three.
+
+11. 150 MHz speed grade
+=======================
+
+The speed grade runs ``core_clk`` at 150 MHz (6.667 ns) for a tester that
+drives its pins at up to 1.2 Gb/s. Function, edges per channel, updates
+per cycle, latencies in cycles, port budgets in ns, the fabric and shift
+clocks, scan, IR drop limit and layers are those of the base. It follows
+the production stepping's rules: 60 ps of hold uncertainty on every clock
+and a maximum transition of 0.8 ns. Outline, pins and pin order are the
+base's, so it drops into the base's slot without a change to the chip's
+floorplan.
+
+The RTL is the frozen one. Synthesis ran at the new period, the die and
+core were read from the base's layout, and the grade's settings
+(``grade150/settings.tcl``) change the clock tree and the scan enable
+repair only (run R15). The grade is rebuilt by ``make grade`` into
+``build/grade150`` and signed off by ``make signoff-grade``.
+
+.. table:: Clock insertion delay, speed grade
+
+   ===================  =====  ==========  ========  ==========  ========
+   Sinks                Pins   Slow mean   Slow      Fast mean   Fast
+                                           skew                  skew
+   ===================  =====  ==========  ========  ==========  ========
+   core_clk registers   19527  2.152 ns    0.244 ns  0.977 ns    0.111 ns
+   core_clk grid SRAMs  16     2.093 ns    0.080 ns  0.962 ns    0.029 ns
+   core_clk bank SRAMs  8      0.787 ns    0.063 ns  0.369 ns    0.038 ns
+   fab_clk registers    76     0.726 ns    0.013 ns  0.309 ns    0.014 ns
+   ===================  =====  ==========  ========  ==========  ========
+
+The bank macros are clocked 1.34 to 1.40 ns ahead of the register mean at
+the slow corner (0.59 to 0.63 ns at fast). Two clock buffers stand in
+front of the root net's load, so that the registers are clocked about
+0.2 ns later while the banks' branches tap the root net, and the branches
+are built of ``sg13g2_buf_16`` every 700 um. The chip's tree treats the
+grade's ``core_clk`` as one sink with the insertion delay above.
+
+The grade's port slack per interface is in the table of section 4. Its
+worst setup path is bank 3's read, and its power on the workload is
+131.88 mW at the typical corner against 115.47 mW for the base
+(R18).
+
+12. Known limits
+================
+
+- In the speed grade, channel 7's fall queue is centred at x = 3,040 um,
+  inside the vector-bus corridor and 141 um past the floorplan check's
+  allowance for pair 3 (run R18).
 - The bank's 2-bit trim tag misses trim changes by multiples of 4
   (interface section 6.1, run R09).
-- Metal fill, the density rules and the kit's extra DRC rules are not run.
+- The block carries no metal fill, and every layer is under the kit's
+  density minimum before fill (section 9).
 - Mutant 7 survives and is undecided by the equivalence checker
   (run R03).
 - Channel 7's queues lie partly in the vector-bus corridor, where global
   routing leaves 6 gcell edges over the router's adjusted capacity (run R07).
-- The production stepping's hold slack at the fast corner is +0.014 ns on
-  ``ch_ctx[48]``.
+- A net that the production ECO splits makes its near loads faster; the
+  largest such loss is 204 ps, to +0.403 ns (run R16).
+- The hand-off views differ from sign-off net by net; the 30 ps margin
+  leaves a few slow-corner endpoints optimistic by up to 48 ps in hold, all
+  with over 0.3 ns of slack (run R17).

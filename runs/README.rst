@@ -27,9 +27,21 @@ standard-cell area without macros (1.063 mm2).
    R11b  ECO, whole sign-off   +0.563 ns    0          +0.014 ns  18 edges        0 router, 0 deck    2.334 mm2
    R13   base, release         +0.543 ns    0          +0.084 ns  0               0 router, 0 deck    2.333 mm2
    R13   ECO, release          +0.563 ns    0          +0.014 ns  18 edges        0 router, 0 deck    2.334 mm2
+   R14   grade profile         -0.482 ns    -1.546 ns  +0.064 ns  n/a             n/a                 2.333 mm2
+   R15   grade, whole sign-off +0.206 ns    0          +0.076 ns  0               0 router, 0 deck    2.358 mm2
+   R16a  ECO, layout checks    +0.565 ns    0          +0.064 ns  n/a             0 router            2.335 mm2
+   R16b  ECO, layout checks    +0.567 ns    0          +0.061 ns  n/a             0 router            2.336 mm2
+   R18   base, release         +0.547 ns    0          +0.081 ns  0               0 router, 0 deck    2.334 mm2
+   R18   ECO, release          +0.567 ns    0          +0.061 ns  n/a             0 router, 0 deck    2.336 mm2
+   R18   grade, release        +0.206 ns    0          +0.076 ns  0               0 router, 0 deck    2.358 mm2
    ====  ====================  ===========  =========  =========  ==============  ==================  ==========
 
-R07 and R09 are studies and have no row. R01's slack is synthesis' own estimate with wire-load values and no
+R07, R09 and R17 are studies and have no row. R14 is the base layout
+timed by sign-off at the grade's 6.667 ns. R15 is the grade at 6.667 ns
+with 60 ps of hold uncertainty. R16a and R16b are the production ECO
+without loss of hold margin, on the base of R12 and on the base rebuilt
+with the kit's via resistance (R17). R18 is the release run of all three
+at commit 80d87be (releases 1.1 and 1.2). R01's slack is synthesis' own estimate with wire-load values and no
 placement. R02 has ideal clocks. R04, R05, R10, R11 and R12 are the sign-off
 command's figures on the extracted layout. R12 is the clean-checkout base,
 the start of the ECO. R11a and R11b are the two runs of the production
@@ -41,6 +53,7 @@ over the real track capacity, and R04 and R05 exceeded only the adjusted
 capacity that the router is given, with free tracks left.
 
 The layout picture in this folder (``layout.png``) is the routed base of
-R12, scaled down. ``signoff.csv`` holds the figures of the last recorded
-sign-off run of each configuration: ``hawkweed_ecs`` from R12 and
-``hawkweed_ecs_eco`` from R11b.
+R18, scaled down. ``signoff.csv`` holds the figures of the last recorded
+sign-off run of each configuration: ``hawkweed_ecs`` from R12,
+``hawkweed_ecs_eco`` from R11b and ``hawkweed_ecs_150`` from R15. The
+release runs R13 and R18 passed the record check against them.
