@@ -119,7 +119,11 @@ passed on the synthesized and the routed netlist from three random starts
 and from all ones, so the trim lookup keeps its 3 cycles and the vector
 bus its 2. The project's own checks on this layout (four-state reset,
 scan shift, floorplan with the outline rule, router markers and slack,
-equivalence) ran in the release run, R18.
+equivalence) ran in the release run, R18. All passed but one target of
+the floorplan check: channel 7's fall queue is centred at (3040, 1211) um,
+inside the vector-bus corridor, where the check allows pair 3's queues up
+to x = 2,999 um. The first routed run of attempt 2 had the same miss,
+which was not read until the release run.
 
 The classes of run R14 ended as the table below gives.
 

@@ -143,11 +143,14 @@ def main():
     for clock, (period, uncertainty) in clocks.items():
         print(f"{clock}: register clock mean {latencies[clock]:.3f} ns, period {period} ns, uncertainty {uncertainty} ns")
     print(f"{'port':<20} {'arc':<22} {'Liberty':>8} {'sign-off':>9} {'slack':>7}")
+    missing = 0
     for pin, direction, clock, budget in PORTS:
         period, uncertainty = clocks[clock]
         latency = latencies[clock]
         if pin not in slacks:
-            raise ValueError(f"no sign-off slack at {pin}")
+            print(f"{pin:<20} no sign-off slack row")
+            missing += 1
+            continue
         slack = slacks[pin]
         found = arcs(pin_block(text, pin))
         if direction == "in":
@@ -162,7 +165,9 @@ def main():
             raise ValueError(f"no {arc} arc at {pin}")
         liberty = max(lookup(templates, template, rows, point) for template, rows in tables)
         print(f"{pin:<20} {arc:<22} {liberty:8.3f} {implied:9.3f} {slack:+7.3f}")
-    return 0
+    if missing:
+        print(f"liberty_arcs: {missing} ports without a sign-off slack row")
+    return 1 if missing else 0
 
 
 if __name__ == "__main__":
