@@ -361,7 +361,7 @@ worst setup path is bank 3's read, and its power on the workload is
 - Channel 7's queues lie partly in the vector-bus corridor, where global
   routing leaves 6 gcell edges over the router's adjusted capacity (run R07).
 - A net that the production ECO splits makes its near loads faster; the
-  largest such loss is 204 ps, to +0.403 ns (run R16).
+  lowest such endpoint lost 165 ps and ends at +0.090 ns (run R16).
 - The hand-off views differ from sign-off net by net; the 30 ps margin
   leaves a few slow-corner endpoints optimistic by up to 48 ps in hold, all
   with over 0.3 ns of slack (run R17).

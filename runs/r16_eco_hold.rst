@@ -116,8 +116,25 @@ byte-mask pin. The worst changed endpoint lost 3.7 ps in R16b and 5.9 ps
 in R16a, on a grid byte-mask input that the ECO's new wires pass.
 
 A net that the split of far loads shortens makes its near loads faster.
-In R16a ``g_chan[3].chan_in.edge_prog_q[80]`` (scan input from
-``g_lane[5].lane.pol_stage1_q``) lost 170 ps, from +0.262 to +0.091 ns,
-and in R16b ``vec_pipe.south_q[304]`` lost 204 ps, from +0.606 to
-+0.403 ns. The restore rule does not see such a case, since the driver
+``g_chan[3].chan_in.edge_prog_q[80]`` (scan input from
+``g_lane[5].lane.pol_stage1_q``) lost 170 ps in R16a, from +0.262 to
++0.091 ns, and 165 ps in R16b, to +0.090 ns. The largest loss of R16b is
+``vec_pipe.south_q[304]``, 204 ps, from +0.606 to +0.403 ns. The restore rule does not see such a case, since the driver
 keeps its size, so the comparison above is the check that covers it.
+
+The lowest changed endpoints of R16b and its largest losses, mode
+``func``, in ns, from ``hold_changes.csv``:
+
+.. code-block:: text
+
+   endpoint                                      startpoint                           before    after   change
+   g_chan[0].grid.sram.macro/B_BM[15]            g_chan[0].grid.entry[0][8]           0.0756   0.0719  -0.0037
+   g_chan[0].grid.sram.macro/B_BM[14]            g_chan[0].grid.entry[0][8]           0.0757   0.0721  -0.0037
+   vec_pipe.north_q[77]                          vec_in[77]                           0.0757   0.0731  -0.0026
+   vec_pipe.north_q[171]                         vec_in[171]                          0.0731   0.0741  +0.0010
+   g_chan[6].chan_in.ctx_q[5]                    ch_ctx[53]                           0.0793   0.0830  +0.0037
+   g_chan[5].grid.sram.macro/A_ADDR[7]           g_chan[5].chan_in.ctx_q[7]           0.0898   0.0882  -0.0016
+   g_chan[3].chan_in.edge_prog_q[80]/SCD         g_chan[3].g_lane[5].lane.pol_stage1_q 0.2554  0.0901  -0.1652
+   vec_pipe.south_q[304]                         vec_pipe.north_q[304]                0.6064   0.4026  -0.2038
+   g_chan[2].grid.access_addr[1]                 bridge.req_addr[3]                   1.1436   0.9430  -0.2006
+   g_chan[1].chan_in.edge_prog_q[97]/SCD         scan_in[5]                           0.5449   0.3748  -0.1701

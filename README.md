@@ -82,8 +82,9 @@ Still open, with their reasons:
   few slow-corner endpoints with over 0.3 ns of slack stay up to 48 ps
   optimistic in hold, and shift-mode crossings up to 14 ps (run R17).
 - A net that the production ECO splits makes its near loads faster, which
-  the ECO's restore rule does not see; the largest loss is 204 ps, to
-  +0.403 ns, and the hold comparison of run R16 checks every such endpoint.
+  the ECO's restore rule does not see. The lowest such endpoint lost 165 ps
+  and ends at +0.090 ns, 29 ps above the input's worst, and the hold
+  comparison of run R16 checks every such endpoint.
 
 ## Targets and results
 
