@@ -350,8 +350,9 @@ worst setup path is bank 3's read, and its power on the workload is
 ================
 
 - In the speed grade, channel 7's fall queue is centred at x = 3,040 um,
-  inside the vector-bus corridor and 141 um past the floorplan check's
-  allowance for pair 3 (run R18).
+  inside the vector-bus corridor, 141 um east of pair 3's slot and 41 um
+  past the floorplan check's allowance (run R18). The base has it at
+  x = 2,987 um.
 - The bank's 2-bit trim tag misses trim changes by multiples of 4
   (interface section 6.1, run R09).
 - The block carries no metal fill, and every layer is under the kit's

@@ -51,8 +51,9 @@ so ``make signoff`` ended with ``signoff: FAIL`` (exit 2):
    MISS  pair 3: 7 queues, context delays and bank pipeline centred in x 2177 to 2899 above y 809, within 100 um; not g_chan[7].fall_queue at (3040, 1211)
    check_floorplan: 147 passed, 1 missed
 
-Channel 7's fall queue lies inside the vector-bus corridor, 141 um past the
-allowance. The base places it within the allowance (run R07). The grade's
+Channel 7's fall queue lies inside the vector-bus corridor, 141 um east of
+pair 3's slot and 41 um past the allowance. The base places it at
+x = 2,987 um, 12 um inside the allowance. The grade's
 timing, routing and sign-off pass with it, and no placement fix was
 tried in this release.
 

@@ -47,12 +47,13 @@ with `signoff: FAIL`. `make handoff` then wrote every view of all three.
 Still open, with their reasons:
 
 - The grade's floorplan check misses one of its 148 targets: channel 7's
-  fall queue is centred at x = 3,040 um, 141 um east of pair 3's slot
-  plus its 100 um allowance, inside the vector-bus corridor
+  fall queue is centred at x = 3,040 um, inside the vector-bus corridor,
+  141 um east of pair 3's slot and 41 um past the check's 100 um allowance
   (`check_floorplan: 147 passed, 1 missed`, run R18). It was so in the
   grade's first routed run too and was not seen until the release run.
   Timing, routing and sign-off pass with it, and no placement fix was
-  tried. The base places the same queue within the allowance (run R07).
+  tried. The base places the same queue at x = 2,987 um, 12 um inside the
+  allowance (run R07).
 - The block carries no metal fill. Every routing layer is under the kit's
   density minimum before fill (Metal1 30.9%, Metal2 15.5%, against 35%),
   which the chip's fill must cover (integration notes, section 9).
