@@ -138,7 +138,11 @@ floorplan and scan check, the equivalence proof of the last netlist, the
 production ECO with its change report, the report's own test, its router
 markers and slack and its netlist's equivalence proof, the density
 script's test, and the 150 MHz grade's flow through routing with its
-router markers and slack. `make signoff` rebuilds the base, the production
+router markers and slack. A local clean-checkout run of CI before the grade
+step was added took 995 s, and the grade's flow from synthesis to GDS
+takes about 10 minutes on this machine, so CI should stay under the
+35 minutes that allow the grade in it; no local CI run with the grade
+step has been timed yet. `make signoff` rebuilds the base, the production
 stepping and the grade and runs the whole sign-off and the project's own
 checks on each (`SIGNOFF_FLAGS=--record` or `--release` passes to every
 sign-off run). `make handoff` writes the hand-off views of all three to
