@@ -300,9 +300,13 @@ five and three of its six extra rule groups gave no marker, but the
 machine ran out of memory and one extra group of each run was stopped
 (group 0 on the base, group 4 on the production stepping), so those
 rules, and groups 0 and 5 of the production stepping, did not run. A
-second run on the release 1.1 layouts (commit 80d87be), at two jobs,
-takes the extra rules in one pass of about an hour or more; its result is
-given in run R18. The release runs pass the main rules on all three.
+second run on the release 1.1 layouts of the base and the production
+stepping (commit 80d87be), at two jobs, passed the main rules again with no
+marker (front end, back end and wells), but takes the extra rules in one
+pass, which had not ended after 85 and 72 minutes when the session's time
+ran out. The extra rules have therefore not run to the end on any GDS,
+and not at all on the speed grade. The release runs pass the main rules on
+all three.
 
 11. 150 MHz speed grade
 =======================

@@ -112,8 +112,14 @@ that path. This stays open.
 3. Not run
 ==========
 
-The release configurations leave out the kit's extra DRC rules. They ran
-once on each revision outside the release (integration notes, section
-10). Metal fill and the density rules are not run, and the metal density
+The release configurations leave out the kit's extra DRC rules.
+``make drc-full`` ran them outside the release on the release 1.1 GDS of
+the base and the production stepping. Both passed the main rules again
+with no marker, and the single pass of the extra rules had not ended
+after 85 and 72 minutes, when the runs were stopped for the end of the
+session. An earlier run on the release 1.0 layouts lost one extra rule
+group of each revision to lack of memory, and every group that finished
+gave no marker (integration notes, section 10). The extra rules have not
+run on the grade. Metal fill and the density rules are not run, and the metal density
 before fill is measured by ``make metal-density`` (integration notes,
 section 9).

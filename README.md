@@ -59,9 +59,11 @@ Still open, with their reasons:
   which the chip's fill must cover (integration notes, section 9).
 - The kit's extra DRC rules have not run to the end on any GDS. On the
   release 1.0 layouts every group that finished gave no marker, and one
-  group of each revision was stopped for lack of memory (integration
-  notes, section 10, and run R18). The release runs check the kit's main
-  rules, which pass on all three.
+  group of each revision was stopped for lack of memory. On the release
+  1.1 layouts their single pass had not ended after 85 and 72 minutes,
+  and they have not run on the grade (integration notes, section 10, run
+  R18). The release runs check the kit's main rules, which pass on all
+  three.
 - A trim change by a multiple of 4 is not detected by the bank's 2-bit tag,
   so samples from before it can be combined with newer ones. Run R09 bounds
   the error (interface section 6.1), and a reviewed 3-bit format was
