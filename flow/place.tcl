@@ -37,6 +37,22 @@ repair_tie_fanout -separation $tie_separation
 # Global placement
 # ---------------------------------------------------------------------------
 
+# The corridor between the bus's drop zones carries the bus's wires and
+# its repeaters. Left as free as the rest of the core, it takes the logic
+# of the channel beside it, and that logic pulls the pair's queues after it,
+# out of the pair's column. A partial blockage can hold its density down
+# while the cells are placed and spread; it goes before repair, so that
+# repair and legalization see the corridor as before.
+set corridor_blockage ""
+if {$corridor_max_density > 0} {
+    set core [$block getCoreArea]
+    set corridor_box [list \
+        [expr {double([$core xMax]) / $dbu - $corridor_width}] [expr {double([$core yMin]) / $dbu + $bus_drop_height}] \
+        [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu - $bus_drop_height}]]
+    set corridor_blockage [create_blockage -region $corridor_box -max_density $corridor_max_density]
+    puts [format "place: corridor held to %g%% density in %.1f %.1f %.1f %.1f" $corridor_max_density {*}$corridor_box]
+}
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # The pair regions only guide the global placement. The placer keeps every
@@ -51,6 +67,9 @@ foreach group [$block getGroups] {
     odb::dbRegion_destroy $region
 }
 global_placement -incremental -timing_driven -density $spread_density -random_seed $place_seed
+if {$corridor_blockage ne ""} {
+    odb::dbBlockage_destroy $corridor_blockage
+}
 
 # ---------------------------------------------------------------------------
 # Scan chains

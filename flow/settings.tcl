@@ -80,6 +80,11 @@ set place_seed            1
 set spread_density        0.72
 set max_utilization       0.75
 
+# Highest cell density, in percent, in the vector bus corridor between its
+# drop zones while the cells are first placed and spread; 0 leaves the
+# corridor as free as the rest of the core.
+set corridor_max_density  0
+
 # Platform bans and every flop but the scan flop
 set dont_use_cells        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_*
                            sg13g2_sdfbbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_*}
