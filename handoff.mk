@@ -119,6 +119,36 @@ $(HANDOFF_REVISIONS:%=handoff-check-%): handoff-check-%:
 	$(call check_handoff,$*)
 
 # ---------------------------------------------------------------------------
+# Views against sign-off
+# ---------------------------------------------------------------------------
+
+# Each view read back one corner a session, endpoint by endpoint, against
+# the last whole sign-off run of the same revision in build/signoff/.
+HANDOFF_COMPARE_COUNT := 1000
+SIGNOFF_RUN_base        = $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_RUN_production  = $(BUILD)/signoff/$(DESIGN)_eco
+SIGNOFF_RUN_grade150    = $(BUILD)/signoff/$(DESIGN)_150
+
+.PHONY: handoff-compare $(HANDOFF_REVISIONS:%=handoff-compare-%)
+handoff-compare: $(HANDOFF_REVISIONS:%=handoff-compare-%)
+
+$(HANDOFF_REVISIONS:%=handoff-compare-%): handoff-compare-%: flow/handoff_ends.tcl scripts/handoff_compare.py
+	$(call check_handoff,$*)
+	rm -rf $(HANDOFF_WORK)/$*/ends
+	$(PYTHON) scripts/handoff_compare.py pins --ends $(HANDOFF_WORK)/$*/ends --signoff $(SIGNOFF_RUN_$*) \
+	    --count $(HANDOFF_COMPARE_COUNT)
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  MODE=$$mode CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR)/$* ENDS_DIR=$(HANDOFF_WORK)/$*/ends \
+	    $(STA) -threads $(STA_THREADS) -no_init -no_splash -exit flow/handoff_ends.tcl \
+	    > $(HANDOFF_WORK)/$*/ends/$${mode}_$$corner.log 2>&1 || exit 1; \
+	  ! grep -E '^(Warning|Error)' $(HANDOFF_WORK)/$*/ends/$${mode}_$$corner.log || exit 1; \
+	  grep -qx "handoff_ends: $$mode $$corner written" $(HANDOFF_WORK)/$*/ends/$${mode}_$$corner.log || exit 1; \
+	done; done
+	$(PYTHON) scripts/handoff_compare.py compare --ends $(HANDOFF_WORK)/$*/ends --signoff $(SIGNOFF_RUN_$*) \
+	    --count $(HANDOFF_COMPARE_COUNT) > $(HANDOFF_WORK)/$*/compare.rpt; \
+	status=$$?; cat $(HANDOFF_WORK)/$*/compare.rpt; exit $$status
+
+# ---------------------------------------------------------------------------
 # Clock reports
 # ---------------------------------------------------------------------------
 
