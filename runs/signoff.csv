@@ -20,19 +20,19 @@ hawkweed_ecs_150,bench_edges_per_channel_cycle,8
 hawkweed_ecs_150,bench_trim_latency_cycles,3
 hawkweed_ecs_150,bench_updates_per_cycle,4
 hawkweed_ecs_150,bench_vec_latency_cycles,2
-hawkweed_ecs_150,cell_area_um2,2.35812e+06
+hawkweed_ecs_150,cell_area_um2,2.34637e+06
 hawkweed_ecs_150,core_area_um2,5.08639e+06
 hawkweed_ecs_150,die_area_um2,5.19132e+06
 hawkweed_ecs_150,excepted_endpoints,356
 hawkweed_ecs_150,exceptions,14
-hawkweed_ecs_150,hold_slack_ns,0.075521
+hawkweed_ecs_150,hold_slack_ns,0.087554
 hawkweed_ecs_150,max_delays_ns,14.359
 hawkweed_ecs_150,period_ns,6.667
-hawkweed_ecs_150,power_mw,131.88
-hawkweed_ecs_150,setup_slack_ns,0.205663
+hawkweed_ecs_150,power_mw,130.605
+hawkweed_ecs_150,setup_slack_ns,0.242231
 hawkweed_ecs_150,synth_cells,96959
 hawkweed_ecs_150,timed_endpoints,100991
-hawkweed_ecs_150,wire_length_um,8.20233e+06
+hawkweed_ecs_150,wire_length_um,7.86989e+06
 hawkweed_ecs_eco,bench_edges_per_channel_cycle,8
 hawkweed_ecs_eco,bench_trim_latency_cycles,3
 hawkweed_ecs_eco,bench_updates_per_cycle,4
