@@ -121,16 +121,18 @@ signoff-eco: production
 # Sign-off's drc check with the kit's extra rules, which the release
 # configurations leave out for run time, on each revision's GDS. The
 # configuration is a copy of the revision's own with extra_rules set. Two
-# jobs at a time, since four side by side ran out of memory.
+# jobs at a time, since four side by side ran out of memory; drc-full runs
+# the base and the production stepping, drc-full-grade150 the grade.
 DRC_FULL_DIR := $(BUILD)/drc_full
 
-.PHONY: drc-full drc-full-base drc-full-production
+.PHONY: drc-full drc-full-base drc-full-production drc-full-grade150
 drc-full: drc-full-base drc-full-production
 
 drc-full-base: final
 drc-full-production: production
+drc-full-grade150: grade
 
-drc-full-base drc-full-production: drc-full-%:
+drc-full-base drc-full-production drc-full-grade150: drc-full-%:
 	mkdir -p $(DRC_FULL_DIR)/config
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_CONFIG_$*) > $(DRC_FULL_DIR)/config/$(notdir $(DRC_CONFIG_$*))
 	grep -qx 'extra_rules = true' $(DRC_FULL_DIR)/config/$(notdir $(DRC_CONFIG_$*))
@@ -140,4 +142,6 @@ DRC_CONFIG_base        = $(SIGNOFF_CONFIG)
 DRC_CONFIG_production  = $(ECO_SIGNOFF_CONFIG)
 DRC_VARS_base          = -D final=$(FINAL_DIR)
 DRC_VARS_production    = -D production=$(PRODUCTION_DIR)
+DRC_CONFIG_grade150    = $(GRADE_CONFIG)
+DRC_VARS_grade150      = -D final=$(GRADE_FINAL) -D synth=$(GRADE_BUILD)/synth
 
