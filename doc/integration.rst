@@ -10,8 +10,10 @@ Hawkweed-ECS is one flat block in IHP SG13G2 with 12 two-port SRAM macros,
 clocked at 130 MHz (``core_clk``) and 50 MHz (``fab_clk``). It ships in
 two revisions, the base and the production stepping, which is an ECO of
 the base's routed database, and in a 150 MHz speed grade that drops into
-the base's slot (section 11). Figures marked R18 come from the release
-sign-off of all three from one clean checkout, which passed.
+the base's slot (section 11). Figures marked R20 come from the release
+1.2 sign-off of all three from one clean checkout of commit a3d171a,
+which passed; the base and the production stepping rebuilt bit for bit
+and give the figures of release 1.1 (R18, commit 80d87be).
 
 1. Outline and pins
 ===================
@@ -42,14 +44,15 @@ The block's supply pins are its TopMetal2 horizontal straps (4.0 um wide,
 the strap ends. The static drop limit is 3% of the supply per rail. The
 block's own drop, fed over its 21 TopMetal2 pin shapes rather than the
 chip's bumps, was 0.44% (5.2 mV) in the base, 0.43% (5.2 mV) in the
-production stepping and 0.31% (3.7 mV) in the speed grade (R18), which
+production stepping and 0.43% (5.1 mV) in the speed grade (R20), which
 leaves the rest of the budget to the chip's grid.
 
 3. Clocks
 =========
 
 Both clocks enter on the west side and are asynchronous to each other. The
-insertion delay and skew below were measured on the R18 layouts by the
+insertion delay and skew below were measured on the R18 layouts (equal to
+R20's) by the
 clock report (``make clock-report``) in mode func, with the rising edge
 midway between early and late.
 
@@ -92,28 +95,29 @@ differs from the base's by at most 3 ps, as the table below gives.
 Input and output delays count from the mean register clock arrival of
 their clock. The written constraints name one register clock pin per clock
 as the reference. The table below gives each interface's budget and the
-worst setup slack at the slow corner in mode func (R18).
+worst setup slack at the slow corner in mode func (R20).
 
 .. table:: Port budgets
 
    =============  =====  ==========  =========  ==========  ===============
    Interface      Clock  External    Base       Production  Grade (150 MHz)
    =============  =====  ==========  =========  ==========  ===============
-   ``ch_ctx*``    core   3.5 ns in   +2.512 ns  +2.505 ns   +1.506 ns
-   ``ch_edge_*``  core   3.5 ns in   +2.215 ns  +2.208 ns   +1.325 ns
-   ``ch_trim_*``  core   3.8 ns out  +1.408 ns  +1.661 ns   +0.592 ns
-   ``vec_in``     core   3.1 ns in   +2.891 ns  +2.884 ns   +1.892 ns
-   ``vec_out``    core   3.1 ns out  +3.291 ns  +3.292 ns   +2.222 ns
-   ``ahb_*`` in   fab    9.0 ns in   +8.187 ns  +8.189 ns   +7.730 ns
-   ``ahb_*`` out  fab    9.0 ns out  +8.209 ns  +8.208 ns   +8.202 ns
+   ``ch_ctx*``    core   3.5 ns in   +2.512 ns  +2.505 ns   +1.451 ns
+   ``ch_edge_*``  core   3.5 ns in   +2.215 ns  +2.208 ns   +1.383 ns
+   ``ch_trim_*``  core   3.8 ns out  +1.408 ns  +1.661 ns   +0.542 ns
+   ``vec_in``     core   3.1 ns in   +2.891 ns  +2.884 ns   +1.808 ns
+   ``vec_out``    core   3.1 ns out  +3.291 ns  +3.292 ns   +2.251 ns
+   ``ahb_*`` in   fab    9.0 ns in   +8.187 ns  +8.189 ns   +8.356 ns
+   ``ahb_*`` out  fab    9.0 ns out  +8.209 ns  +8.208 ns   +8.517 ns
    =============  =====  ==========  =========  ==========  ===============
 
 The worst setup slack over every mode and corner is +0.547 ns in the
-base, +0.567 ns in the production stepping and +0.206 ns
+base, +0.567 ns in the production stepping and +0.242 ns
 in the speed grade at 6.667 ns. The worst hold slack at the fast corner is
 +0.081 ns in the base at 40 ps of uncertainty, +0.061 ns in
-the production stepping and +0.076 ns in the speed grade at 60 ps, on
-channel inputs or the vector bus.
+the production stepping and +0.088 ns in the speed grade at 60 ps, on
+channel inputs, the vector bus or, in the grade, channel 7's context
+delay line.
 
 5. Resets
 =========
@@ -200,30 +204,39 @@ R17). The extraction now uses the kit's cut resistance from its technology
 LEF. The two extraction engines still differ net by net in capacitance
 (the flow's is 2.4% higher in all, 8.3% on clock nets), so every clock
 uncertainty of the handed-off SDC is raised by a correlation margin of
-30 ps. Read back by a plain timer, the R18 views give the worst slack below
-against sign-off.
+30 ps. ``make handoff-compare`` reads each revision's views back with a
+plain timer, one corner a session as they are written, and compares them
+with the revision's last sign-off run over sign-off's 1,000 worst endpoints
+of each mode, corner and check; it fails if a worst view slack is above
+sign-off's. On the R20 views, as view minus sign-off:
 
-.. table:: Hand-off views read back against sign-off, mode func, R18
+.. table:: Worst view slack against sign-off's, mode func, R20, ns
 
-   =======  =====  =========  =============  ==========  ===============  ===================  ==========  ==========  ==============  ==========
-   Corner   Check  Base view  Base sign-off  Difference  Production view  Production sign-off  Difference  Grade view  Grade sign-off  Difference
-   =======  =====  =========  =============  ==========  ===============  ===================  ==========  ==========  ==============  ==========
-   slow     setup  +0.426     +0.547         -0.121      +0.453           +0.567               -0.114      +0.228      +0.206          +0.022
-   slow     hold   +0.236     +0.267         -0.031      +0.217           +0.245               -0.028      +0.236      +0.260          -0.024
-   typical  setup  +2.269     +2.281         -0.012      +2.396           +2.416               -0.020      +1.352      +1.395          -0.043
-   typical  hold   +0.133     +0.167         -0.034      +0.113           +0.146               -0.033      +0.124      +0.158          -0.034
-   fast     setup  +2.767     +2.786         -0.019      +2.829           +2.851               -0.022      +1.822      +1.858          -0.036
-   fast     hold   +0.058     +0.081         -0.023      +0.038           +0.061               -0.023      +0.045      +0.076          -0.031
-   =======  =====  =========  =============  ==========  ===============  ===================  ==========  ==========  ==============  ==========
+   =======  =====  ========  ==========  ========
+   Corner   Check  Base      Production  Grade
+   =======  =====  ========  ==========  ========
+   slow     setup  -0.121    -0.114      -0.085
+   slow     hold   -0.031    -0.028      -0.045
+   typical  setup  -0.012    -0.021      -0.062
+   typical  hold   -0.034    -0.033      -0.038
+   fast     setup  -0.018    -0.023      -0.050
+   fast     hold   -0.022    -0.023      -0.041
+   =======  =====  ========  ==========  ========
 
-Every view of the base and the production stepping is pessimistic at its
-worst path, by 12 to 121 ps. The grade's slow setup view is 22 ps
-optimistic: it reads bank 3's read into ``b3_read_data`` at +0.23 ns where
-sign-off gives +0.206 ns, while its other views are pessimistic by 24 to
-43 ps. The chip team should time the grade's bank reads with 25 ps more
-margin than the view gives. The bridge crossings under ``set_max_delay``
-take no clock uncertainty, so in mode ``shift`` the views read them 3 to
-14 ps under sign-off (run R17). The Liberty models carry no margin.
+Every view is pessimistic at its worst path. Endpoint by endpoint, none of
+the 1,000 worst is optimistic at the fast corner, but at the slow corner
+47 to 68 are optimistic in setup by up to 24 ps, and 8 to 24 in hold by up
+to 48 ps, all with more slack than the worst (bank reads with +0.555 ns
+or more, the grid SRAMs' byte-mask pins with +0.289 ns or more). A bank
+read is launched by the bank's early clock branch and captured at the end
+of the register tree, and the flow's extraction gives clock nets 8.3% more
+capacitance than sign-off's, so the capture clock comes later in the
+views. At the typical corner up to 65 endpoints are optimistic by up to
+13 ps. The chip team should time paths into and out of the block with the
+views' worst slack in mind, not endpoint by endpoint at the slow corner
+(run R20). The bridge crossings under ``set_max_delay`` take no clock
+uncertainty, so in mode ``shift`` the views read them up to 7 ps over
+sign-off. The Liberty models carry no margin.
 
 The table below compares arcs of the slow models with the figures that the
 sign-off runs imply at the same ports (``make liberty-arcs``). For an input,
@@ -232,24 +245,23 @@ register clock arrival and B the budget. For an output, the implied clock
 to output is T + L - B - U - slack, with U the setup uncertainty. The models
 hold neither the uncertainty nor the port driver, and sign-off adds a 5%
 derate, so its figures are larger by 0.07 to 0.59 ns in the base and the
-production stepping. In the grade, whose budgets take a larger share of
-its period, the ``vec_out`` model arc is 0.04 ns above sign-off's figure
-and the others 0.04 to 0.43 ns below it. The grade's ``ahb_hsize[0]``
-has no row in its sign-off table, whose worst AHB input is
-``ahb_haddr[0]``.
+production stepping. In the grade they are larger by 0.03 to 0.38 ns.
+The grade's ``ahb_hsize[0]`` has no row in its sign-off table, whose worst
+AHB input is ``ahb_haddr[0]``, so ``make liberty-arcs`` ends with an error
+on it.
 
-.. table:: Liberty arcs against sign-off, slow corner (R18)
+.. table:: Liberty arcs against sign-off, slow corner (R20)
 
    =====================  ===============  ==========  =============  ================  ===================  ===========  ==============
    Port                   Arc              Base model  Base sign-off  Production model  Production sign-off  Grade model  Grade sign-off
    =====================  ===============  ==========  =============  ================  ===================  ===========  ==============
-   ``ch_ctx[43]``         setup            -0.978      -0.588         -0.975            -0.585               -0.799       -0.378
-   ``ch_edge_meas[588]``  setup            -0.683      -0.291         -0.679            -0.288               -0.863       -0.442
-   ``vec_in[189]``        setup            -0.987      -0.568         -0.983            -0.564               -0.892       -0.461
+   ``ch_ctx[43]``         setup            -0.978      -0.588         -0.975            -0.585               -1.137       -0.759
+   ``ch_edge_meas[588]``  setup            -0.683      -0.291         -0.679            -0.288               -1.133       -0.756
+   ``vec_in[189]``        setup            -0.987      -0.568         -0.983            -0.564               -1.215       -0.841
    ``ahb_hsize[0]``       setup            1.439       2.024          1.433             2.021                n/a          n/a
-   ``ch_trim_fall[58]``   clock to output  4.400       4.502          4.174             4.253                4.024        4.060
-   ``vec_out[196]``       clock to output  3.247       3.319          3.249             3.322                2.945        2.906
-   ``ahb_hreadyout``      clock to output  2.858       2.981          2.859             2.982                2.745        2.926
+   ``ch_trim_fall[58]``   clock to output  4.400       4.502          4.174             4.253                3.721        3.802
+   ``vec_out[196]``       clock to output  3.247       3.319          3.249             3.322                2.751        2.783
+   ``ahb_hreadyout``      clock to output  2.858       2.981          2.859             2.982                2.266        2.439
    =====================  ===============  ==========  =============  ================  ===================  ===========  ==============
 
 The model figures are in ns at 40 ps transitions and a 10 fF load.
@@ -323,7 +335,9 @@ floorplan.
 The RTL is the frozen one. Synthesis ran at the new period, the die and
 core were read from the base's layout, and the grade's settings
 (``grade150/settings.tcl``) change the clock tree and the scan enable
-repair only (run R15). The grade is rebuilt by ``make grade`` into
+repair (run R15), and hold the vector-bus corridor between its drop zones
+to 30% cell density while the cells are placed, which keeps channel 7's
+queues beside bank 3 (run R19). The grade is rebuilt by ``make grade`` into
 ``build/grade150`` and signed off by ``make signoff-grade``.
 
 .. table:: Clock insertion delay, speed grade
@@ -332,41 +346,40 @@ repair only (run R15). The grade is rebuilt by ``make grade`` into
    Sinks                Pins   Slow mean   Slow      Fast mean   Fast
                                            skew                  skew
    ===================  =====  ==========  ========  ==========  ========
-   core_clk registers   19527  2.152 ns    0.244 ns  0.977 ns    0.111 ns
-   core_clk grid SRAMs  16     2.093 ns    0.080 ns  0.962 ns    0.029 ns
-   core_clk bank SRAMs  8      0.787 ns    0.063 ns  0.369 ns    0.038 ns
-   fab_clk registers    76     0.726 ns    0.013 ns  0.309 ns    0.014 ns
+   core_clk registers   19527  2.280 ns    0.212 ns  0.998 ns    0.085 ns
+   core_clk grid SRAMs  16     2.205 ns    0.075 ns  0.964 ns    0.039 ns
+   core_clk bank SRAMs  8      0.798 ns    0.306 ns  0.368 ns    0.156 ns
+   fab_clk registers    76     0.569 ns    0.012 ns  0.242 ns    0.005 ns
    ===================  =====  ==========  ========  ==========  ========
 
-The bank macros are clocked 1.34 to 1.40 ns ahead of the register mean at
-the slow corner (0.59 to 0.63 ns at fast). Two clock buffers stand in
+The bank macros are clocked 1.29 to 1.59 ns ahead of the register mean at
+the slow corner (0.53 to 0.69 ns at fast), bank 3 the least (R20). Two clock buffers stand in
 front of the root net's load, so that the registers are clocked about
 0.2 ns later while the banks' branches tap the root net, and the branches
 are built of ``sg13g2_buf_16`` every 700 um. The chip's tree treats the
 grade's ``core_clk`` as one sink with the insertion delay above.
 
 The grade's port slack per interface is in the table of section 4. Its
-worst setup path is bank 3's read, and its power on the workload is
-131.88 mW at the typical corner against 115.47 mW for the base
-(R18).
+worst setup path is bank 3's read (+0.242 ns), and its power on the
+workload is 130.61 mW at the typical corner against 115.47 mW for the base
+(R20).
 
 12. Known limits
 ================
 
-- In the speed grade, channel 7's fall queue is centred at x = 3,040 um,
-  inside the vector-bus corridor, 141 um east of pair 3's slot and 41 um
-  past the floorplan check's allowance (run R18). The base has it at
-  x = 2,987 um.
 - The bank's 2-bit trim tag misses trim changes by multiples of 4
   (interface section 6.1, run R09).
 - The block carries no metal fill, and every layer is under the kit's
   density minimum before fill (section 9).
 - Mutant 7 survives and is undecided by the equivalence checker
   (run R03).
-- Channel 7's queues lie partly in the vector-bus corridor, where global
-  routing leaves 6 gcell edges over the router's adjusted capacity (run R07).
+- In the base and the production stepping, channel 7's queues lie partly
+  in the vector-bus corridor, where global routing leaves 6 gcell edges
+  over the router's adjusted capacity (run R07); the grade holds the
+  corridor (run R19).
 - A net that the production ECO splits makes its near loads faster; the
   lowest such endpoint lost 165 ps and ends at +0.090 ns (run R16).
 - The hand-off views differ from sign-off net by net; the 30 ps margin
-  leaves a few slow-corner endpoints optimistic by up to 48 ps in hold, all
-  with over 0.3 ns of slack (run R17).
+  keeps every worst path pessimistic but leaves slow-corner endpoints
+  optimistic by up to 24 ps in setup and 48 ps in hold, all with more slack
+  than the worst (section 8, run R20).

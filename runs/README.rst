@@ -35,6 +35,9 @@ standard-cell area without macros (1.063 mm2).
    R18   ECO, release          +0.567 ns    0          +0.061 ns  n/a             0 router, 0 deck    2.336 mm2
    R18   grade, release        +0.206 ns    0          +0.076 ns  0               0 router, 0 deck    2.358 mm2
    R19   grade, whole sign-off +0.242 ns    0          +0.088 ns  0               0 router, 0 deck    2.346 mm2
+   R20   base, release         +0.547 ns    0          +0.081 ns  0               0 router, 0 deck    2.334 mm2
+   R20   ECO, release          +0.567 ns    0          +0.061 ns  n/a             0 router, 0 deck    2.336 mm2
+   R20   grade, release        +0.242 ns    0          +0.088 ns  0               0 router, 0 deck    2.346 mm2
    ====  ====================  ===========  =========  =========  ==============  ==================  ==========
 
 R07, R09 and R17 are studies and have no row. R14 is the base layout
@@ -44,7 +47,8 @@ without loss of hold margin, on the base of R12 and on the base rebuilt
 with the kit's via resistance (R17). R18 is the release run of all three
 at commit 80d87be (releases 1.1 and 1.2). R19 is the grade with the bus
 corridor held to 30% density while the cells are placed, signed off with
-``--record`` at commit 27c4775. R01's slack is synthesis' own estimate with wire-load values and no
+``--record`` at commit 27c4775. R20 is the release run of all three at
+commit a3d171a (release 1.2). R01's slack is synthesis' own estimate with wire-load values and no
 placement. R02 has ideal clocks. R04, R05, R10, R11 and R12 are the sign-off
 command's figures on the extracted layout. R12 is the clean-checkout base,
 the start of the ECO. R11a and R11b are the two runs of the production
@@ -56,7 +60,9 @@ over the real track capacity, and R04 and R05 exceeded only the adjusted
 capacity that the router is given, with free tracks left.
 
 The layout picture in this folder (``layout.png``) is the routed base of
-R18, scaled down. ``signoff.csv`` holds the figures of the last recorded
-sign-off run of each configuration: ``hawkweed_ecs`` from R12,
-``hawkweed_ecs_eco`` from R11b and ``hawkweed_ecs_150`` from R19. The
-release runs R13 and R18 passed the record check against them.
+R18, scaled down; R20 rebuilt the same layout. ``signoff.csv`` holds the
+figures of the last recorded sign-off run of each configuration:
+``hawkweed_ecs`` from R12, ``hawkweed_ecs_eco`` from R11b and
+``hawkweed_ecs_150`` from R19. The release run R20 passed the record check
+against them, and R13 and R18 against the records of their time (the
+grade's then from R15).

@@ -15,9 +15,9 @@ revisions: the base, a production stepping and a 150 MHz speed grade.
 ## Status
 
 All three revisions are **signed off** by the sign-off command. A clean
-checkout of commit 80d87be ran `make signoff SIGNOFF_FLAGS="--release -j 8"`,
+checkout of commit a3d171a ran `make signoff SIGNOFF_FLAGS="--release -j 8"`,
 which rebuilt each layout and passed the sign-off command's release bars
-for every one (run R18):
+for every one (run R20):
 
     SIGNOFF PASS hawkweed_ecs: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS hawkweed_ecs_eco: 31 passed; not applicable: rebuilt, levels, faults
@@ -26,34 +26,28 @@ for every one (run R18):
 with the project's own checks on each: scan shift through all 24 chains,
 the four-state reset check, the floorplan and scan check, the
 router-marker and slack check, and the equivalence proof of the routed
-netlist. Every own check passed on the base and the production stepping.
-On the grade one floorplan target missed (below), so `make signoff` ended
-with `signoff: FAIL`. `make handoff` then wrote every view of all three.
+netlist, all of which passed on all three. `make handoff` then wrote every
+view of all three, and `make handoff-compare` read them back against
+these sign-off runs.
 
-- **Release 1.1 (base and production stepping) and release 1.2 (adds the
-  150 MHz grade) are both commit 80d87be.** Both were made from the one
-  clean-checkout run above, since the grade was built while the release
-  1.1 items were open. Run R18 compares them with release 1.0 (commit
-  1a7178f).
-- The base and the production stepping were rebuilt for release 1.1: the
-  flow's extraction now takes the kit's via resistance, which changed the
-  flow's own ECO stage (run R17), and the production ECO no longer spends
-  hold margin on transition repairs (run R16).
+- **Release 1.2 (adds the 150 MHz grade) is commit a3d171a.** Release 1.1
+  (base and production stepping) stays commit 80d87be (run R18). The base
+  and the production stepping of commit a3d171a rebuild bit for bit as
+  released and give the figures of release 1.1.
 - The speed grade re-implements the frozen RTL at 6.667 ns in the base's
-  die and core, with its pins and pin order (run R15, profile R14).
+  die and core, with its pins and pin order (profile R14, closure R15).
+  Its placement holds the bus corridor to 30% cell density, which keeps
+  channel 7's queues beside their bank and passes all 148 floorplan
+  targets (run R19).
+- The base and the production stepping were rebuilt for release 1.1: the
+  flow's extraction takes the kit's via resistance (run R17), and the
+  production ECO no longer spends hold margin on transition repairs (run
+  R16).
 
 `signoff/pending` is empty. RTL freeze starts from commit 4159658.
 
 Still open, with their reasons:
 
-- The grade's floorplan check misses one of its 148 targets: channel 7's
-  fall queue is centred at x = 3,040 um, inside the vector-bus corridor,
-  141 um east of pair 3's slot and 41 um past the check's 100 um allowance
-  (`check_floorplan: 147 passed, 1 missed`, run R18). It was so in the
-  grade's first routed run too and was not seen until the release run.
-  Timing, routing and sign-off pass with it, and no placement fix was
-  tried. The base places the same queue at x = 2,987 um, 12 um inside the
-  allowance (run R07).
 - The block carries no metal fill. Every routing layer is under the kit's
   density minimum before fill (Metal1 30.9%, Metal2 15.5%, against 35%),
   which the chip's fill must cover (integration notes, section 9).
@@ -70,20 +64,23 @@ Still open, with their reasons:
   rejected (design review R3-1).
 - Mutant 94 is proven equivalent for its grid; mutant 7 stays undecided by
   the equivalence checker (run R03).
-- Channel 7's queues are placed partly in the vector-bus corridor, about
-  600 um from bank 3, and global routing leaves 19 gcell edges one or two
-  tracks over the router's adjusted capacity, 6 of them among those queues
-  (run R07). Free tracks remain, detailed routing is clean, and no
-  floorplan change was tried.
-- The grade's slow hand-off view is 22 ps optimistic against sign-off on
-  bank 3's read (+0.23 against +0.206 ns), which the 30 ps margin of the
-  hand-off constraints does not cover (run R18, integration notes
-  section 8). The base's and production's views are pessimistic.
+- In the base and the production stepping, channel 7's queues are placed
+  partly in the vector-bus corridor, about 600 um from bank 3, and global
+  routing leaves 19 gcell edges one or two tracks over the router's
+  adjusted capacity, 6 of them among those queues (run R07). Free tracks
+  remain and detailed routing is clean. The grade's held corridor (run
+  R19) cures this, but the two revisions are released and keep their
+  layouts.
 - The hand-off views and sign-off extract with different engines. With the
   via resistance fixed and a 30 ps margin on every clock uncertainty of the
-  hand-off constraints, each view is pessimistic at its worst path, but a
-  few slow-corner endpoints with over 0.3 ns of slack stay up to 48 ps
-  optimistic in hold, and shift-mode crossings up to 14 ps (run R17).
+  hand-off constraints, every view of all three revisions is pessimistic
+  at its worst path (`make handoff-compare`, run R20), but among sign-off's
+  1,000 worst endpoints, 47 to 68 of each revision stay optimistic at the
+  slow corner in setup by up to 24 ps, and 8 to 24 in hold by up to 48 ps,
+  all with more slack than the worst (integration notes, section 8).
+- `make liberty-arcs` fails on the grade: its `ahb_hsize[0]` has no row in
+  the sign-off command's slack table, so its model arc has nothing to be
+  compared with (run R20).
 - A net that the production ECO splits makes its near loads faster, which
   the ECO's restore rule does not see. The lowest such endpoint lost 165 ps
   and ends at +0.090 ns, 29 ps above the input's worst, and the hold
@@ -92,29 +89,31 @@ Still open, with their reasons:
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result of each revision, from the sign-off command of run R18 (commit
-80d87be) at the slow corner with 5% OCV, hold also at the fast corner.
+result of each revision, from the sign-off command of run R20 (commit
+a3d171a) at the slow corner with 5% OCV, hold also at the fast corner. The
+base and the production stepping give the same figures as in release 1.1
+(run R18, commit 80d87be).
 
 | Target | Limit | Base | Production | Grade (150 MHz) |
 |---|---|---|---|---|
-| core clock | 130 MHz (7.692 ns); grade 150 MHz (6.667 ns); setup uncertainty 0.25 ns | setup slack +0.547 ns | +0.567 ns | +0.206 ns |
+| core clock | 130 MHz (7.692 ns); grade 150 MHz (6.667 ns); setup uncertainty 0.25 ns | setup slack +0.547 ns | +0.567 ns | +0.242 ns |
 | fabric clock | 50 MHz, uncertainty 0.6 ns | included above | included above | included above |
 | scan shift | 25 MHz, chains of at most 1,000 | 23 x 849 on core_clk, 1 x 76 on fab_clk; shift simulation passes | same chains; passes | same chains; passes |
-| hold | base 40 ps, production and grade 60 ps uncertainty | +0.081 ns | +0.061 ns | +0.076 ns |
-| port budgets | 3.5 / 3.8 / 3.1 / 9 ns | met, worst +1.408 ns (trims) | met, worst +1.661 ns (trims) | met, worst +0.592 ns (trims) |
+| hold | base 40 ps, production and grade 60 ps uncertainty | +0.081 ns | +0.061 ns | +0.088 ns |
+| port budgets | 3.5 / 3.8 / 3.1 / 9 ns | met, worst +1.408 ns (trims) | met, worst +1.661 ns (trims) | met, worst +0.542 ns (trims) |
 | max transition | base 1.2 ns, production and grade 0.8 ns | met | met | met |
 | ECO change | at most 3% of cells, hold buffers under 2% of area, a few rows | n/a | 0.267%, none added (base's 0.772%), 14.88 um | n/a |
 | outline | about 2:1, within 7 mm2, die at most 5,250,000 um2 | 3,208.8 x 1,617.8 um, 5.19 mm2 | same (frozen check) | same, pins and pin order too (frozen check) |
 | starting utilization | 62%; grade: the base's core | 61.98% placed | n/a | 62.03% in the base's core |
 | pins and layers | south, north, west sides; signals Metal1 to TopMetal1 | floorplan check passes, sign-off routing layers met | same | same |
-| static IR drop | 3% per rail | 0.44% (5.2 mV) | 0.43% (5.2 mV) | 0.31% (3.7 mV) |
+| static IR drop | 3% per rail | 0.44% (5.2 mV) | 0.43% (5.2 mV) | 0.43% (5.1 mV) |
 | trim latency | at most 4 cycles | 3 cycles | 3 cycles | 3 cycles |
 | vector bus latency | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
 | throughput | 8 edges per channel-cycle, 4 updates per cycle | 8.000 and 4.000 | same | same |
 | size | about 95,000 cells, 12 SRAMs | 96,495 synthesized cells, 12 macros | same netlist plus 241 cells | 96,959 synthesized cells, 12 macros |
 | DRC, LVS | clean | clean (kit's main rules) | clean (kit's main rules) | clean (kit's main rules) |
 | equivalence | to the RTL | checker: full proof; sign-off `rtl`: all but 75 of 62,171 points proved | checker: full proof; sign-off `rtl`: all but 75 of 62,171 points proved | checker: full proof; sign-off `rtl`: all but 72 of 62,171 points proved |
-| power (workload) | none | 115.47 mW | 115.46 mW | 131.88 mW |
+| power (workload) | none | 115.47 mW | 115.46 mW | 130.61 mW |
 
 Equivalence rests on two checks. The equivalence checker proves the
 routed netlist equal to a reference that synthesis' reader writes from the
@@ -140,19 +139,19 @@ floorplan and scan check, the equivalence proof of the last netlist, the
 production ECO with its change report, the report's own test, its router
 markers and slack and its netlist's equivalence proof, the density
 script's test, and the 150 MHz grade's flow through routing with its
-router markers and slack. A local clean-checkout run of CI before the grade
-step was added took 995 s, and the grade's flow from synthesis to GDS
-takes about 10 minutes on this machine, so CI should stay under the
-35 minutes that allow the grade in it; no local CI run with the grade
-step has been timed yet. `make signoff` rebuilds the base, the production
+router markers and slack. CI with the grade's step passed in 1,162 s
+(19 minutes) on commit bddee83, within the 35 minutes that allow the
+grade in it. `make signoff` rebuilds the base, the production
 stepping and the grade and runs the whole sign-off and the project's own
 checks on each (`SIGNOFF_FLAGS=--record` or `--release` passes to every
 sign-off run). `make handoff` writes the hand-off views of all three to
-`build/handoff/`. Other targets: `make bench` (testbench in Verilator),
+`build/handoff/`, and `make handoff-compare`, after `make signoff`, reads
+them back endpoint by endpoint against the sign-off runs. Other targets: `make bench` (testbench in Verilator),
 `make bench-sim` (the simulator), `make xcheck`, `make scan-sim`,
 `make equivalence`, `make synth`, `make place`, `make route`, `make final`,
 `make production`, `make grade`, `make grade-profile`, `make clock-report`,
 `make liberty-arcs`, `make metal-density`, `make drc-full`,
+`make drc-full-grade150`,
 `make eco-hold-table`, `make layout-study`.
 
 Required tools: the `signoff` command, which is the project's sign-off and
