@@ -253,6 +253,12 @@ what a wire-only congestion estimate misses, as "Multi-layer Global Routing
 Considering Via and Wire Capacities" (section "Via Capacity") shows, so the
 grid's via stacks are kept out of that part of the corridor.
 
+The corridor is otherwise open to the cells of the channel beside it. In
+the base this draws part of channel 7's queues out of pair 3's column (run
+R07). The 150 MHz grade holds the corridor between the drop zones to 30%
+cell density while its cells are placed and spread, so that channel 7's
+logic stays in its slot and its queues beside bank 3 (run R19).
+
 6. Power grid
 =============
 
