@@ -153,13 +153,13 @@ table below gives how each is rebuilt.
 
 .. table:: Revisions
 
-   ==========  ============================  =====================  ======================================
-   Revision    Constraints                   Rebuilt by             Sign-off configuration
-   ==========  ============================  =====================  ======================================
-   base        ``constraints/``              ``make final``         ``signoff/hawkweed_ecs.toml``
-   production  ``eco/`` over the base's      ``make production``    ``signoff/hawkweed_ecs_eco.toml``
-   grade       ``grade150/`` over the base's ``make grade``         ``signoff/hawkweed_ecs_150.toml``
-   ==========  ============================  =====================  ======================================
+   ==========  =============================  =====================  ======================================
+   Revision    Constraints                    Rebuilt by             Sign-off configuration
+   ==========  =============================  =====================  ======================================
+   base        ``constraints/``               ``make final``         ``signoff/hawkweed_ecs.toml``
+   production  ``eco/`` over the base's       ``make production``    ``signoff/hawkweed_ecs_eco.toml``
+   grade       ``grade150/`` over the base's  ``make grade``         ``signoff/hawkweed_ecs_150.toml``
+   ==========  =============================  =====================  ======================================
 
 The ECO repaired transitions only, because no hold miss appeared at 60 ps.
 It added 241 cells, resized 79 and moved one more, 321 of 119,824 cells

@@ -14,31 +14,31 @@ standard-cell area without macros (1.063 mm2).
 
 .. table:: Runs
 
-   ====  ====================  ===========  =========  =========  ==============  ==================  ==========
-   Run   Stage reached         Setup WNS    TNS        Hold WNS   GR overflow     DRC                 Cell area
-   ====  ====================  ===========  =========  =========  ==============  ==================  ==========
-   R01   synthesis             -1.84 ns     -121.7 ns  n/a        n/a             n/a                 1.698 mm2
-   R02   placement             +0.176 ns    0          -0.405 ns  7 edges         n/a                 2.201 mm2
-   R04   GDS, whole sign-off   +0.684 ns    0          +0.040 ns  0               0 router, 204 deck  2.312 mm2
-   R05   GDS, whole sign-off   +0.543 ns    0          +0.084 ns  0               0 router, 0 deck    2.333 mm2
-   R10   GDS, whole sign-off   +0.543 ns    0          +0.084 ns  0               0 router, 0 deck    2.333 mm2
-   R12   GDS, whole sign-off   +0.543 ns    0          +0.084 ns  0               0 router, 0 deck    2.333 mm2
-   R11a  ECO, whole sign-off   +0.563 ns    0          +0.005 ns  18 edges        0 router, 0 deck    2.334 mm2
-   R11b  ECO, whole sign-off   +0.563 ns    0          +0.014 ns  18 edges        0 router, 0 deck    2.334 mm2
-   R13   base, release         +0.543 ns    0          +0.084 ns  0               0 router, 0 deck    2.333 mm2
-   R13   ECO, release          +0.563 ns    0          +0.014 ns  18 edges        0 router, 0 deck    2.334 mm2
-   R14   grade profile         -0.482 ns    -1.546 ns  +0.064 ns  n/a             n/a                 2.333 mm2
-   R15   grade, whole sign-off +0.206 ns    0          +0.076 ns  0               0 router, 0 deck    2.358 mm2
-   R16a  ECO, layout checks    +0.565 ns    0          +0.064 ns  n/a             0 router            2.335 mm2
-   R16b  ECO, layout checks    +0.567 ns    0          +0.061 ns  n/a             0 router            2.336 mm2
-   R18   base, release         +0.547 ns    0          +0.081 ns  0               0 router, 0 deck    2.334 mm2
-   R18   ECO, release          +0.567 ns    0          +0.061 ns  n/a             0 router, 0 deck    2.336 mm2
-   R18   grade, release        +0.206 ns    0          +0.076 ns  0               0 router, 0 deck    2.358 mm2
-   R19   grade, whole sign-off +0.242 ns    0          +0.088 ns  0               0 router, 0 deck    2.346 mm2
-   R20   base, release         +0.547 ns    0          +0.081 ns  0               0 router, 0 deck    2.334 mm2
-   R20   ECO, release          +0.567 ns    0          +0.061 ns  n/a             0 router, 0 deck    2.336 mm2
-   R20   grade, release        +0.242 ns    0          +0.088 ns  0               0 router, 0 deck    2.346 mm2
-   ====  ====================  ===========  =========  =========  ==============  ==================  ==========
+   ====  =====================  ===========  =========  =========  ==============  ==================  ==========
+   Run   Stage reached          Setup WNS    TNS        Hold WNS   GR overflow     DRC                 Cell area
+   ====  =====================  ===========  =========  =========  ==============  ==================  ==========
+   R01   synthesis              -1.84 ns     -121.7 ns  n/a        n/a             n/a                 1.698 mm2
+   R02   placement              +0.176 ns    0          -0.405 ns  7 edges         n/a                 2.201 mm2
+   R04   GDS, whole sign-off    +0.684 ns    0          +0.040 ns  0               0 router, 204 deck  2.312 mm2
+   R05   GDS, whole sign-off    +0.543 ns    0          +0.084 ns  0               0 router, 0 deck    2.333 mm2
+   R10   GDS, whole sign-off    +0.543 ns    0          +0.084 ns  0               0 router, 0 deck    2.333 mm2
+   R12   GDS, whole sign-off    +0.543 ns    0          +0.084 ns  0               0 router, 0 deck    2.333 mm2
+   R11a  ECO, whole sign-off    +0.563 ns    0          +0.005 ns  18 edges        0 router, 0 deck    2.334 mm2
+   R11b  ECO, whole sign-off    +0.563 ns    0          +0.014 ns  18 edges        0 router, 0 deck    2.334 mm2
+   R13   base, release          +0.543 ns    0          +0.084 ns  0               0 router, 0 deck    2.333 mm2
+   R13   ECO, release           +0.563 ns    0          +0.014 ns  18 edges        0 router, 0 deck    2.334 mm2
+   R14   grade profile          -0.482 ns    -1.546 ns  +0.064 ns  n/a             n/a                 2.333 mm2
+   R15   grade, whole sign-off  +0.206 ns    0          +0.076 ns  0               0 router, 0 deck    2.358 mm2
+   R16a  ECO, layout checks     +0.565 ns    0          +0.064 ns  n/a             0 router            2.335 mm2
+   R16b  ECO, layout checks     +0.567 ns    0          +0.061 ns  n/a             0 router            2.336 mm2
+   R18   base, release          +0.547 ns    0          +0.081 ns  0               0 router, 0 deck    2.334 mm2
+   R18   ECO, release           +0.567 ns    0          +0.061 ns  n/a             0 router, 0 deck    2.336 mm2
+   R18   grade, release         +0.206 ns    0          +0.076 ns  0               0 router, 0 deck    2.358 mm2
+   R19   grade, whole sign-off  +0.242 ns    0          +0.088 ns  0               0 router, 0 deck    2.346 mm2
+   R20   base, release          +0.547 ns    0          +0.081 ns  0               0 router, 0 deck    2.334 mm2
+   R20   ECO, release           +0.567 ns    0          +0.061 ns  n/a             0 router, 0 deck    2.336 mm2
+   R20   grade, release         +0.242 ns    0          +0.088 ns  0               0 router, 0 deck    2.346 mm2
+   ====  =====================  ===========  =========  =========  ==============  ==================  ==========
 
 R07, R09 and R17 are studies and have no row. R14 is the base layout
 timed by sign-off at the grade's 6.667 ns. R15 is the grade at 6.667 ns

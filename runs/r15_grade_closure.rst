@@ -2,9 +2,9 @@
 .. r15_grade_closure.rst   closure of the 150 MHz speed grade
 .. ===========================================================================
 
-=====================================
+======================================
 R15 Closure of the 150 MHz speed grade
-=====================================
+======================================
 
 The grade re-implements the frozen RTL at 6.667 ns in the base layout's
 die and core (``make grade``, folder ``grade150/``), following the plan of

@@ -2,9 +2,9 @@
 .. r16_eco_hold.rst   production ECO without loss of hold margin
 .. ===========================================================================
 
-=============================================
+==============================================
 R16 Production ECO without loss of hold margin
-=============================================
+==============================================
 
 Run R11b repaired the production stepping's transitions, but its repair
 upsized eight cells that each drove one long net into a short path, and

@@ -2,9 +2,9 @@
 .. r17_handoff_correlation.rst   hand-off views against sign-off timing
 .. ===========================================================================
 
-=========================================
+==========================================
 R17 Hand-off views against sign-off timing
-=========================================
+==========================================
 
 A plain timer reading the hand-off views of release 1.0 (commit 1a7178f)
 gave a worst slow setup slack of +0.476 ns on the base, where sign-off

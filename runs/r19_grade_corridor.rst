@@ -2,9 +2,9 @@
 .. r19_grade_corridor.rst   the grade's floorplan miss and the bus corridor
 .. ===========================================================================
 
-==================================================
+===================================================
 R19 The grade's floorplan miss and the bus corridor
-==================================================
+===================================================
 
 The release run R18 left one target of the grade's floorplan check
 missed: channel 7's fall queue was centred at (3040, 1211) um, inside the
