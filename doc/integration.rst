@@ -362,7 +362,8 @@ grade's ``core_clk`` as one sink with the insertion delay above.
 The grade's port slack per interface is in the table of section 4. Its
 worst setup path is bank 3's read (+0.242 ns), and its power on the
 workload is 130.61 mW at the typical corner against 115.47 mW for the base
-(R20).
+(R20). Its static drop is 0.43% (5.1 mV) on VDD and 0.23% (2.8 mV) on VSS,
+fed over its own supply pins (section 2).
 
 12. Known limits
 ================
