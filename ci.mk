@@ -10,7 +10,7 @@ CI_DIR         := $(BUILD)/ci
 # ---------------------------------------------------------------------------
 
 # Each step runs whatever failed before it, and the summary line counts them.
-CI_STEPS := model function flow routed layout early floorplan equivalence production density grade
+CI_STEPS := model function flow routed layout early floorplan equivalence production density handoff grade
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -71,6 +71,10 @@ ci-production: final
 # The density script against small layouts with known figures and faults
 ci-density:
 	$(MAKE) --no-print-directory metal-density-test
+
+# The hand-off comparison script against small inputs with known figures
+ci-handoff:
+	$(MAKE) --no-print-directory handoff-compare-test
 
 # The 150 MHz grade's flow through routing in the base outline, with its
 # router markers, antennas and slack

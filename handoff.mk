@@ -148,6 +148,11 @@ $(HANDOFF_REVISIONS:%=handoff-compare-%): handoff-compare-%: flow/handoff_ends.t
 	    --count $(HANDOFF_COMPARE_COUNT) > $(HANDOFF_WORK)/$*/compare.rpt; \
 	status=$$?; cat $(HANDOFF_WORK)/$*/compare.rpt; exit $$status
 
+# The comparison script against small inputs with known figures and faults
+.PHONY: handoff-compare-test
+handoff-compare-test: scripts/handoff_compare.py tests/handoff/test_handoff_compare.py
+	$(PYTHON) tests/handoff/test_handoff_compare.py --script scripts/handoff_compare.py
+
 # ---------------------------------------------------------------------------
 # Clock reports
 # ---------------------------------------------------------------------------

@@ -13,10 +13,12 @@ of view minus sign-off over those endpoints and the optimistic ones.
 
 'compare' exits 1 when a worst view slack is above sign-off's worst (the
 views would hide a miss at the next level). Both exit 2 when an input is
-missing or empty, an endpoint has no slack, or a line can't be parsed.
+missing or empty, an endpoint has no slack or an infinite one (untimed in
+the views), or a line can't be parsed or repeats an endpoint.
 """
 
 import argparse
+import math
 import pathlib
 import sys
 
@@ -54,8 +56,11 @@ def read_view(path, ends):
             value = float(fields[1]) if len(fields) == 2 else None
         except ValueError:
             value = None
-        if value is None:
-            raise ValueError(f"{path}: unparsed line: {line[:120]}")
+        # An endpoint that the views leave untimed reads as infinite slack,
+        # which the timer may also write as 1e30.
+        if value is None or not math.isfinite(value) or abs(value) >= 1e20 or fields[0] in slacks or \
+                (fields[0] == "worst" and worst is not None):
+            raise ValueError(f"{path}: unparsed, untimed or repeated: {line[:120]}")
         if fields[0] == "worst":
             worst = value
         else:

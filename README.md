@@ -138,7 +138,7 @@ the layout checks, the early sign-off check of the placed layout, the
 floorplan and scan check, the equivalence proof of the last netlist, the
 production ECO with its change report, the report's own test, its router
 markers and slack and its netlist's equivalence proof, the density
-script's test, and the 150 MHz grade's flow through routing with its
+script's test, the hand-off comparison's test, and the 150 MHz grade's flow through routing with its
 router markers and slack. CI with the grade's step passed in 1,162 s
 (19 minutes) on commit bddee83, within the 35 minutes that allow the
 grade in it. `make signoff` rebuilds the base, the production
