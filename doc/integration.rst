@@ -12,7 +12,7 @@ two revisions, the base and the production stepping, which is an ECO of
 the base's routed database, and in a 150 MHz speed grade that drops into
 the base's slot (section 11). Figures marked R20 come from the release
 1.2 sign-off of all three from one clean checkout of commit a3d171a,
-which passed; the base and the production stepping rebuilt bit for bit
+which passed; the base and the production stepping rebuilt unchanged
 and give the figures of release 1.1 (R18, commit 80d87be).
 
 1. Outline and pins

@@ -56,7 +56,7 @@ A partial placement blockage holds the corridor between the drop zones
 (x 2,898.7 to 3,198.7 um, y 191.3 to 1,426.5 um) to 30% cell density
 while the cells are placed and spread, and is removed before repair and
 legalization (setting ``corridor_max_density``, 30 for the grade and 0 for
-the base, whose layout rebuilt bit for bit). 30% leaves room for the bus's
+the base, whose DEF and netlist rebuilt byte for byte). 30% leaves room for the bus's
 repeaters and for the cells of the channel beside it. Probed the same way,
 a blockage in the spread alone left the queue at x = 2,836 um and the
 placed wire length at 6.84 m; in both steps, at 2,826 um and 6.65 m

@@ -50,9 +50,12 @@ passed on all three.
 1. Figures
 ==========
 
-The base and the production stepping rebuilt bit for bit: their sign-off
-figures equal those of release 1.1 in run R18. The grade's equal those of
-its record run R19.
+The base rebuilt to the same DEF and netlist, byte for byte, as the
+release 1.1 flow gives on this machine (commit bddee83, built at the start
+of this session); its GDS differs only in the dates of the library and
+structure headers (426 of 16,060,783 records). The production stepping's
+ECO is unchanged. The sign-off figures of both equal those of release 1.1
+in run R18, and the grade's those of its record run R19.
 
 .. table:: Release 1.2 figures
 

@@ -31,9 +31,11 @@ view of all three, and `make handoff-compare` read them back against
 these sign-off runs.
 
 - **Release 1.2 (adds the 150 MHz grade) is commit a3d171a.** Release 1.1
-  (base and production stepping) stays commit 80d87be (run R18). The base
-  and the production stepping of commit a3d171a rebuild bit for bit as
-  released and give the figures of release 1.1.
+  (base and production stepping) stays commit 80d87be (run R18). At commit
+  a3d171a the base rebuilds to the same DEF and netlist, byte for byte, as
+  with the release 1.1 flow (the GDS differs only in the dates of its
+  headers), the production stepping's ECO is unchanged, and both give the
+  sign-off figures of release 1.1.
 - The speed grade re-implements the frozen RTL at 6.667 ns in the base's
   die and core, with its pins and pin order (profile R14, closure R15).
   Its placement holds the bus corridor to 30% cell density, which keeps
