@@ -316,9 +316,12 @@ second run on the release 1.1 layouts of the base and the production
 stepping (commit 80d87be), at two jobs, passed the main rules again with no
 marker (front end, back end and wells), but takes the extra rules in one
 pass, which had not ended after 85 and 72 minutes when the session's time
-ran out. The extra rules have therefore not run to the end on any GDS,
-and not at all on the speed grade. The release runs pass the main rules on
-all three.
+ran out. A third run, on the layouts of release 1.2 (commit a3d171a, run
+R20), took the base and the speed grade side by side at two jobs each:
+sign-off's drc check passed on both with all 862 rules of the kit's deck,
+the extra rules included, and no marker, in 126 and 130 minutes. The extra
+rules have not run to the end on the production stepping. The release
+runs pass the main rules on all three.
 
 11. 150 MHz speed grade
 =======================

@@ -152,3 +152,20 @@ The release configurations leave out the kit's extra DRC rules;
 ``make drc-full-base`` and ``make drc-full-grade150`` ran them outside the
 release on the layouts of this run (section 4). Metal fill and the density
 rules are not run (integration notes, section 9).
+
+4. Full DRC deck
+================
+
+After the release, ``make drc-full-base`` and ``make drc-full-grade150``
+ran side by side (two jobs each, up to 28 GB together) on the same layouts,
+built from the same flow in the working checkout (their DEFs equal this
+run's; the GDS differs only in header dates):
+
+.. code-block:: text
+
+   base   PASS  drc  3 of 3 items passed, 7579 s   deck: ran 862 KLayout rules
+   grade  PASS  drc  3 of 3 items passed, 7794 s   deck: ran 862 KLayout rules
+
+Both passed with the kit's extra rules, with no marker. The production
+stepping's GDS was not run with them.
+

@@ -53,13 +53,11 @@ Still open, with their reasons:
 - The block carries no metal fill. Every routing layer is under the kit's
   density minimum before fill (Metal1 30.9%, Metal2 15.5%, against 35%),
   which the chip's fill must cover (integration notes, section 9).
-- The kit's extra DRC rules have not run to the end on any GDS. On the
-  release 1.0 layouts every group that finished gave no marker, and one
-  group of each revision was stopped for lack of memory. On the release
-  1.1 layouts their single pass had not ended after 85 and 72 minutes,
-  and they have not run on the grade (integration notes, section 10, run
-  R18). The release runs check the kit's main rules, which pass on all
-  three.
+- The kit's extra DRC rules ran to the end on the base and the grade
+  (`make drc-full-base`, `make drc-full-grade150`, 862 rules, about 2 hours
+  each, sign-off's drc check passed with no marker, run R20) but not on the
+  production stepping, whose earlier attempts ran out of memory or time.
+  The release runs check the kit's main rules, which pass on all three.
 - A trim change by a multiple of 4 is not detected by the bank's 2-bit tag,
   so samples from before it can be combined with newer ones. Run R09 bounds
   the error (interface section 6.1), and a reviewed 3-bit format was
