@@ -111,7 +111,7 @@ base and the production stepping give the same figures as in release 1.1
 | vector bus latency | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
 | throughput | 8 edges per channel-cycle, 4 updates per cycle | 8.000 and 4.000 | same | same |
 | size | about 95,000 cells, 12 SRAMs | 96,495 synthesized cells, 12 macros | same netlist plus 241 cells | 96,959 synthesized cells, 12 macros |
-| DRC, LVS | clean | clean (kit's main rules) | clean (kit's main rules) | clean (kit's main rules) |
+| DRC, LVS | clean | clean (kit's full deck, extra rules too) | clean (kit's main rules) | clean (kit's full deck, extra rules too) |
 | equivalence | to the RTL | checker: full proof; sign-off `rtl`: all but 75 of 62,171 points proved | checker: full proof; sign-off `rtl`: all but 75 of 62,171 points proved | checker: full proof; sign-off `rtl`: all but 72 of 62,171 points proved |
 | power (workload) | none | 115.47 mW | 115.46 mW | 130.61 mW |
 
