@@ -115,8 +115,10 @@ The whole sign-off of the grade on the new layout, with ``--record``
    scan_chains: 24 chains, 19603 of 19603 scan flops
    scan-sim: PASS (2 s)
    check_floorplan: 148 passed, 0 missed
-   eqcheck: PASS (17 s)
    check_flow: PASS
+
+The equivalence checker proved the routed netlist equal to the RTL in
+17 s (its line is left out above).
 
 .. table:: Sign-off figures of the grade before and after
 

@@ -23,25 +23,24 @@ revisions off again from the same commit.
    xcheck: PASS
    scan-sim: PASS (2 s)
    check_floorplan: 147 passed, 0 missed
-   eqcheck: PASS (17 s)
    check_flow: PASS
    eco_report: PASS
    === sign-off: production stepping
    SIGNOFF PASS hawkweed_ecs_eco: 31 passed; not applicable: rebuilt, levels, faults
    scan-sim: PASS (2 s)
    check_floorplan: 147 passed, 0 missed
-   eqcheck: PASS (16 s)
    check_flow: PASS
    === sign-off: 150 MHz speed grade
    SIGNOFF PASS hawkweed_ecs_150: 31 passed; not applicable: rebuilt, levels, faults
    xcheck: PASS
    scan-sim: PASS (2 s)
    check_floorplan: 148 passed, 0 missed
-   eqcheck: PASS (15 s)
    check_flow: PASS
    signoff: all three PASS
 
-The sign-off command passed all three with its release bars, and the
+The equivalence checker proved each routed netlist equal to the RTL, in
+17, 16 and 15 s (its lines are left out above). The sign-off command
+passed all three with its release bars, and the
 record check passed in each against ``runs/signoff.csv`` (R12, R11b and
 R19). The grade's ``[frozen]`` check passed against the base's final DEF
 of the same run (ports, pins, pin order, outline). Every project check
