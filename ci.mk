@@ -72,9 +72,10 @@ ci-production: final
 ci-density:
 	$(MAKE) --no-print-directory metal-density-test
 
-# The hand-off comparison script against small inputs with known figures
+# The hand-off comparison and Liberty arc scripts against small inputs with
+# known figures and faults
 ci-handoff:
-	$(MAKE) --no-print-directory handoff-compare-test
+	$(MAKE) --no-print-directory handoff-compare-test liberty-arcs-test
 
 # The 150 MHz grade's flow through routing in the base outline, with its
 # router markers, antennas and slack
@@ -128,6 +129,8 @@ signoff-eco: production
 # jobs at a time, since four side by side ran out of memory; drc-full runs
 # the base and the production stepping, drc-full-grade150 the grade.
 DRC_FULL_DIR := $(BUILD)/drc_full
+# Cores of one deck; two decks side by side take 2 each, one alone up to 8.
+DRC_FULL_JOBS ?= 2
 
 .PHONY: drc-full drc-full-base drc-full-production drc-full-grade150
 drc-full: drc-full-base drc-full-production
@@ -140,7 +143,7 @@ drc-full-base drc-full-production drc-full-grade150: drc-full-%:
 	mkdir -p $(DRC_FULL_DIR)/config
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_CONFIG_$*) > $(DRC_FULL_DIR)/config/$(notdir $(DRC_CONFIG_$*))
 	grep -qx 'extra_rules = true' $(DRC_FULL_DIR)/config/$(notdir $(DRC_CONFIG_$*))
-	signoff run $(DRC_FULL_DIR)/config/$(notdir $(DRC_CONFIG_$*)) $(DRC_VARS_$*) --only drc -j 2 --out $(DRC_FULL_DIR)/$*
+	signoff run $(DRC_FULL_DIR)/config/$(notdir $(DRC_CONFIG_$*)) $(DRC_VARS_$*) --only drc -j $(DRC_FULL_JOBS) --out $(DRC_FULL_DIR)/$*
 
 DRC_CONFIG_base        = $(SIGNOFF_CONFIG)
 DRC_CONFIG_production  = $(ECO_SIGNOFF_CONFIG)

@@ -180,17 +180,34 @@ $(HANDOFF_REVISIONS:%=clock-report-%): clock-report-%: flow/clock_report.tcl flo
 # Timing models against sign-off
 # ---------------------------------------------------------------------------
 
-# A few arcs of each slow-corner model against the slack of the revision's
-# whole sign-off run at the same ports
+# Each port's arc of the slow-corner model against the slack of the
+# revision's whole sign-off run at the same port. The run's own netlist,
+# parasitics and applied constraints are timed again one corner a session,
+# so that every port has its worst slack.
 SIGNOFF_RUN_base       := $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_RUN_production := $(BUILD)/signoff/$(DESIGN)_eco
 SIGNOFF_RUN_grade150   := $(BUILD)/signoff/$(DESIGN)_150
 
-.PHONY: liberty-arcs $(HANDOFF_REVISIONS:%=liberty-arcs-%)
+.PHONY: liberty-arcs $(HANDOFF_REVISIONS:%=liberty-arcs-%) liberty-arcs-test
 liberty-arcs: $(HANDOFF_REVISIONS:%=liberty-arcs-%)
 
-$(HANDOFF_REVISIONS:%=liberty-arcs-%): liberty-arcs-%: scripts/liberty_arcs.py
-	$(PYTHON) scripts/liberty_arcs.py --lib $(HANDOFF_DIR)/$*/$(DESIGN)_slow.lib --signoff $(SIGNOFF_RUN_$*)
+$(HANDOFF_REVISIONS:%=liberty-arcs-%): liberty-arcs-%: scripts/liberty_arcs.py flow/port_slack.tcl
+	@test -s $(SIGNOFF_RUN_$*)/report.json || { echo "liberty-arcs: no sign-off run in $(SIGNOFF_RUN_$*)"; exit 1; }
+	mkdir -p $(HANDOFF_WORK)/$*
+	rm -f $(HANDOFF_WORK)/$*/ports_slow.tsv
+	MODE=func CORNER=slow CORNER_NAME=slow_1p08V_125C SIGNOFF_RUN=$(SIGNOFF_RUN_$*) \
+	PORT_SLACK=$(HANDOFF_WORK)/$*/ports_slow.tsv \
+	    $(STA) -threads $(STA_THREADS) -no_init -no_splash -exit flow/port_slack.tcl \
+	    > $(HANDOFF_WORK)/$*/ports_slow.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$*/ports_slow.log; exit 1; }
+	! grep -E '^(Warning|Error)' $(HANDOFF_WORK)/$*/ports_slow.log
+	grep -qx 'port_slack: func slow written' $(HANDOFF_WORK)/$*/ports_slow.log
+	$(PYTHON) scripts/liberty_arcs.py --lib $(HANDOFF_DIR)/$*/$(DESIGN)_slow.lib --signoff $(SIGNOFF_RUN_$*) \
+	    --ports $(HANDOFF_WORK)/$*/ports_slow.tsv --table $(HANDOFF_WORK)/$*/liberty_arcs.tsv
+
+# The comparison script against a small model and run with known figures
+# and faults
+liberty-arcs-test: scripts/liberty_arcs.py tests/handoff/test_liberty_arcs.py
+	$(PYTHON) tests/handoff/test_liberty_arcs.py --script scripts/liberty_arcs.py
 
 # ---------------------------------------------------------------------------
 # Metal density
