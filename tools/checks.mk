@@ -28,8 +28,11 @@ $(PLACE_DEF) $(PLACE_CHAINS): $(PLACE_DB) ;
 # Equivalence with the RTL (gatesyn ref, eqcheck)
 # ---------------------------------------------------------------------------
 
-EQ_NETLIST ?= $(PLACE_NETLIST)
-EQ_DIR     := $(BUILD)/eqcheck
+# EQ_RTL_FILES names other RTL than the flow's, such as the released RTL
+# against a revision's netlist built from patched RTL.
+EQ_NETLIST   ?= $(PLACE_NETLIST)
+EQ_RTL_FILES ?= $(RTL_FILES)
+EQ_DIR       ?= $(BUILD)/eqcheck
 EQ_WALL    ?= 1800
 EQ_THREADS ?= 4
 EQ_REMOVED := scan_out
@@ -42,13 +45,13 @@ quoted_list = $(subst ' ','$(comma) ',$(patsubst %,'%',$(1)))
 # folder, so it runs in the real folder of build/eqcheck with its inputs
 # one level down. The outer time-out only catches a hung run.
 eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST) $(EQ_LIBS)
-	@echo "eqcheck: $(EQ_NETLIST) against $(RTL_LIST)"
+	@echo "eqcheck: $(EQ_NETLIST) against $(if $(filter $(RTL_FILES),$(EQ_RTL_FILES)),$(RTL_LIST),$(EQ_RTL_FILES))"
 	@test -d $(SYNTH_DIR)/stages || { echo "eqcheck: no synthesis stages in $(SYNTH_DIR)/stages"; exit 1; }
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/inputs $(EQ_DIR)/outputs
 	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --remove-port ,$(EQ_REMOVED)) \
 	    --threads $(EQ_THREADS) --findings $(EQ_DIR)/inputs/reference.findings \
-	    -o $(EQ_DIR)/inputs/reference.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 \
+	    -o $(EQ_DIR)/inputs/reference.v $(EQ_RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 \
 	    || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
 	$(PYTHON) scripts/remove_ports.py --top $(DESIGN) $(addprefix --port ,$(EQ_REMOVED)) \
 	    -o $(EQ_DIR)/inputs/netlist.v $(EQ_NETLIST)

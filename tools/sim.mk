@@ -32,13 +32,17 @@ bench-sim: $(SIM_FILES)
 
 .PHONY: xcheck
 
-xcheck: rtl/files.f tests/xcheck/tb_xcheck.sv
-	mkdir -p build/xcheck
+# XCHECK_LIST names another revision's RTL, XCHECK_DIR its folder.
+XCHECK_LIST ?= rtl/files.f
+XCHECK_DIR  ?= build/xcheck
+
+xcheck: $(XCHECK_LIST) tests/xcheck/tb_xcheck.sv
+	mkdir -p $(XCHECK_DIR)
 	poppy sim +define+FUNCTIONAL $(filter-out tests/models/sg13g2_slgcp_1.v,$(BENCH_MODELS)) \
-	  tests/models/sg13g2_slgcp_1.v -f rtl/files.f tests/xcheck/tb_xcheck.sv \
-	  --top tb_xcheck --seed 1 --threads $(SIM_THREADS) > build/xcheck/xcheck.log 2>&1 \
-	  || (tail -20 build/xcheck/xcheck.log; exit 1)
-	@tail -1 build/xcheck/xcheck.log | grep -qx 'XCHECK PASS' || (tail -20 build/xcheck/xcheck.log; exit 1)
-	@echo "xcheck: PASS"
+	  tests/models/sg13g2_slgcp_1.v -f $(XCHECK_LIST) tests/xcheck/tb_xcheck.sv \
+	  --top tb_xcheck --seed 1 --threads $(SIM_THREADS) > $(XCHECK_DIR)/xcheck.log 2>&1 \
+	  || (tail -20 $(XCHECK_DIR)/xcheck.log; exit 1)
+	@tail -1 $(XCHECK_DIR)/xcheck.log | grep -qx 'XCHECK PASS' || (tail -20 $(XCHECK_DIR)/xcheck.log; exit 1)
+	@echo "xcheck: PASS ($(XCHECK_LIST))"
 
 .DEFAULT_GOAL := $(sim_saved_goal)
