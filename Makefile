@@ -284,6 +284,7 @@ include handoff.mk
 include ci.mk
 include eco/eco.mk
 include grade150/grade.mk
+include grade150lp/lp.mk
 include tb/bench.mk
 include tools/sim.mk
 include tools/checks.mk

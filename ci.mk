@@ -10,7 +10,7 @@ CI_DIR         := $(BUILD)/ci
 # ---------------------------------------------------------------------------
 
 # Each step runs whatever failed before it, and the summary line counts them.
-CI_STEPS := model function flow routed layout early floorplan equivalence production density handoff grade
+CI_STEPS := model function flow routed layout early floorplan equivalence production density handoff grade lowpower
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -82,15 +82,22 @@ ci-handoff:
 ci-grade: final
 	$(MAKE) --no-print-directory grade-routed
 
+# The grade's low-power revision: its RTL patch, its flow through routing
+# in the base outline, and its router markers, antennas and slack
+ci-lowpower: final
+	$(MAKE) --no-print-directory lowpower-routed
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole sign-off of both revisions and of the 150 MHz grade, and the
-# project's own checks on each, outside CI: the base from the final stage,
-# the production stepping from its ECO, and the grade from its own flow
-# (grade150/grade.mk). SIGNOFF_FLAGS passes --record or --release to every
-# run. The four-state reset check runs on the RTL, which all three share.
+# The whole sign-off of both revisions, of the 150 MHz grade and of its
+# low-power revision, and the project's own checks on each, outside CI: the
+# base from the final stage, the production stepping from its ECO, the grade
+# from its own flow (grade150/grade.mk) and the low-power revision from the
+# grade's flow on its patched RTL (grade150lp/lp.mk). SIGNOFF_FLAGS passes
+# --record or --release to every run. The four-state reset check runs on the released RTL, which the base,
+# the production stepping and the grade share, and on the patched RTL.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-base signoff-eco
@@ -99,7 +106,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: all three PASS"; else echo "signoff: FAIL"; fi; \
+	$(MAKE) --no-print-directory signoff-lowpower || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: all four PASS"; else echo "signoff: FAIL"; fi; \
 	exit $$status
 
 signoff-base: final

@@ -12,7 +12,7 @@ STA_THREADS := 4
 # The production stepping is an ECO of the base layout, written with the
 # same file names into its own folder, and has constraints of its own. So
 # has the speed grade, which is built in a folder of its own.
-HANDOFF_REVISIONS := base production grade150
+HANDOFF_REVISIONS := base production grade150 grade150lp
 
 LAYOUT_base    := $(FINAL_DIR)
 SDC_FUNC_base   = $(SDC_FUNC)
@@ -25,6 +25,10 @@ SDC_SHIFT_production  = $(ECO_SDC_SHIFT)
 LAYOUT_grade150    := $(BUILD)/grade150/final
 SDC_FUNC_grade150   = grade150/func.sdc
 SDC_SHIFT_grade150  = grade150/shift.sdc
+
+LAYOUT_grade150lp    := $(BUILD)/grade150lp/final
+SDC_FUNC_grade150lp   = grade150/func.sdc
+SDC_SHIFT_grade150lp  = grade150/shift.sdc
 
 LAYOUT_FILES := $(DESIGN).odb $(DESIGN).def $(DESIGN).gds $(DESIGN).v slow.spef fast.spef
 TIMING_FILES := $(DESIGN).odb slow.spef fast.spef
@@ -128,6 +132,7 @@ HANDOFF_COMPARE_COUNT := 1000
 SIGNOFF_RUN_base        = $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_RUN_production  = $(BUILD)/signoff/$(DESIGN)_eco
 SIGNOFF_RUN_grade150    = $(BUILD)/signoff/$(DESIGN)_150
+SIGNOFF_RUN_grade150lp  = $(BUILD)/signoff/$(DESIGN)_150lp
 
 .PHONY: handoff-compare $(HANDOFF_REVISIONS:%=handoff-compare-%)
 handoff-compare: $(HANDOFF_REVISIONS:%=handoff-compare-%)
@@ -187,6 +192,7 @@ $(HANDOFF_REVISIONS:%=clock-report-%): clock-report-%: flow/clock_report.tcl flo
 SIGNOFF_RUN_base       := $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_RUN_production := $(BUILD)/signoff/$(DESIGN)_eco
 SIGNOFF_RUN_grade150   := $(BUILD)/signoff/$(DESIGN)_150
+SIGNOFF_RUN_grade150lp := $(BUILD)/signoff/$(DESIGN)_150lp
 
 .PHONY: liberty-arcs $(HANDOFF_REVISIONS:%=liberty-arcs-%) liberty-arcs-test
 liberty-arcs: $(HANDOFF_REVISIONS:%=liberty-arcs-%)

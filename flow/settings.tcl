@@ -132,7 +132,10 @@ set eco_max_transition    0.8
 # Variant of the design
 # ---------------------------------------------------------------------------
 
-# A speed grade changes some of the values above in a file of its own.
-if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {
-    source $::env(VARIANT_SETTINGS)
+# A speed grade changes some of the values above in a file of its own, and
+# a revision of the grade in one more, read after the grade's.
+if {[info exists ::env(VARIANT_SETTINGS)]} {
+    foreach variant_file $::env(VARIANT_SETTINGS) {
+        source $variant_file
+    }
 }
