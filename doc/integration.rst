@@ -319,9 +319,13 @@ pass, which had not ended after 85 and 72 minutes when the session's time
 ran out. A third run, on the layouts of release 1.2 (commit a3d171a, run
 R20), took the base and the speed grade side by side at two jobs each:
 sign-off's drc check passed on both with all 862 rules of the kit's deck,
-the extra rules included, and no marker, in 126 and 130 minutes. The extra
-rules have not run to the end on the production stepping. The release
-runs pass the main rules on all three.
+the extra rules included, and no marker, in 126 and 130 minutes. A
+fourth run (run R22, 2026-12-23) took the production stepping alone on the
+machine, at eight jobs (``make drc-full-production DRC_FULL_JOBS=8``), on
+its layout rebuilt at commit 5d03736, whose DEF is release 1.2's byte for
+byte: all 862 rules ran, with no marker, in 56 minutes and at most 22 GB.
+The full deck has so run to the end on all three released layouts with no
+marker. The release runs pass the main rules on every revision.
 
 11. 150 MHz speed grade
 =======================

@@ -53,11 +53,13 @@ Still open, with their reasons:
 - The block carries no metal fill. Every routing layer is under the kit's
   density minimum before fill (Metal1 30.9%, Metal2 15.5%, against 35%),
   which the chip's fill must cover (integration notes, section 9).
-- The kit's extra DRC rules ran to the end on the base and the grade
-  (`make drc-full-base`, `make drc-full-grade150`, 862 rules, about 2 hours
-  each, sign-off's drc check passed with no marker, run R20) but not on the
-  production stepping, whose earlier attempts ran out of memory or time.
-  The release runs check the kit's main rules, which pass on all three.
+- The release runs check the kit's main DRC rules. The kit's full deck,
+  extra rules included (862 rules), last ran to the end on the base and the
+  grade of release 1.2 (run R20, `make drc-full-base`,
+  `make drc-full-grade150`) and on the production stepping, whose layout is
+  release 1.2's, on 2026-12-23 (run R22, `make drc-full-production
+  DRC_FULL_JOBS=8`, alone on the machine, 56 minutes): no marker on any of
+  the three. It has not run on the low-power revision.
 - A trim change by a multiple of 4 is not detected by the bank's 2-bit tag,
   so samples from before it can be combined with newer ones. Run R09 bounds
   the error (interface section 6.1), and a reviewed 3-bit format was
@@ -111,7 +113,7 @@ base and the production stepping give the same figures as in release 1.1
 | vector bus latency | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
 | throughput | 8 edges per channel-cycle, 4 updates per cycle | 8.000 and 4.000 | same | same |
 | size | about 95,000 cells, 12 SRAMs | 96,495 synthesized cells, 12 macros | same netlist plus 241 cells | 96,959 synthesized cells, 12 macros |
-| DRC, LVS | clean | clean (kit's full deck, extra rules too) | clean (kit's main rules) | clean (kit's full deck, extra rules too) |
+| DRC, LVS | clean | clean (kit's full deck, extra rules too) | clean (kit's full deck, extra rules too, run R22) | clean (kit's full deck, extra rules too) |
 | equivalence | to the RTL | checker: full proof; sign-off `rtl`: all but 75 of 62,171 points proved | checker: full proof; sign-off `rtl`: all but 75 of 62,171 points proved | checker: full proof; sign-off `rtl`: all but 72 of 62,171 points proved |
 | power (workload) | none | 115.47 mW | 115.46 mW | 130.61 mW |
 
