@@ -147,3 +147,45 @@ the trim lookup.
    SG-4   low       A fourth trim-lookup cycle fails the locked         The lookup stays at 3 cycles and closes             the locked testbench on the grade's routed
                     testbench, which checks 3 cycles.                   physically.                                         netlist (sign-off's gatesim check, run R15)
    =====  ========  ==================================================  ==================================================  ===========================================
+
+
+5. Low-power revision review
+============================
+
+The plan of the 150 MHz grade's low-power revision was reviewed once at
+limits, errors and mode changes and against the budgets. The revision keeps
+the grade's function, period, limits and outline, so the findings concern
+the size of the saving, the macros' share, the energy figures used, the
+separation from the released grade and the test enable of the new gates.
+
+.. table:: Low-power revision review
+
+   =====  ==========  ==================================================  ==================================================  ===========================================
+   Id     Severity    Failing case                                        Fix                                                 Cover
+   =====  ==========  ==================================================  ==================================================  ===========================================
+   LP-1   high        A gating saving of 16 to 19 mW was claimed from     Each group listed with its count and its measured   the profile run record by register group
+                      groups not listed with counts; the listed counters  clock-pin power (2,048 flops, 11.2 mW at 130 MHz,   (run R21), and the power of each step's
+                      and read-data registers alone, at an average        about 14.8 mW net at 150 MHz); the rest assigned    layout (run R23: the seven gated groups
+                      flop's energy, save only 9 to 10 mW, so the goal's  to the clock tree's leaf buffers. The grade's own   fell from 17.92 to 0.92 mW, and the
+                      cut was not shown to be reachable.                  profile found a seventh group, the lane accept      revision from 130.61 to 109.64 mW)
+                                                                          counters (1,024 flops, 5.80 mW), which the same
+                                                                          gate serves.
+   LP-2   medium,     The grade's 130.6 mW looked like the base's flops,  The grade's own report was read by class: its       the profile run record, with
+          not         tree and logic scaled by 150/130 plus the SRAMs     SRAMs draw 19.17 mW against 16.86 mW at 130 MHz,    ``macro_power_mw`` and the macros' rows
+          confirmed   unscaled; if the SRAMs' power did not follow the    so they follow the clock, and the cut stays         (run R21)
+                      clock, the cut needed would be larger than planned. 15.1 mW.
+   LP-3   medium      An energy of 25 fJ a cycle for every flop is the    Each group's measured power is used, with the       the profile run record (run R21: 5.3 to
+                      average over all flops, gated ones included; a      figures for clocked and gated flops stated.         7.4 uW a flop clocked in every cycle, 0.10
+                      flop clocked in every cycle costs 40 to 50 fJ, so                                                       to 0.55 uW behind a mostly shut gate)
+                      estimates built on the average are low by nearly
+                      half.
+   LP-4   medium      A power goal added to the released grade's limits   The low-power revision has its own configuration,   ``make signoff`` signing off the released
+                      would fail a clean rebuild of the released grade    locked limits, settings, patch and ``[frozen]``     grade and the low-power revision side by
+                      (130.6 > 115.5), and a missed goal would reopen a   table; the released grade's files stay as they      side (run R24)
+                      released revision.                                  are.
+   LP-5   low         The plan had ``scan_mode`` force the clock gates    ``scan_en`` forces the gates on while shifting, as  the scan shift simulation through every
+                      on in one place and ``scan_en`` in another; in a    the existing gates do, so capture tests the         chain and the four-state reset check on the
+                      capture cycle (``scan_mode`` = 1, ``scan_en`` = 0)  enables.                                            revision's netlist and patched RTL (runs
+                      the two rules capture differently in every gated                                                        R23, R24)
+                      register.
+   =====  ==========  ==================================================  ==================================================  ===========================================

@@ -75,7 +75,7 @@ signoff-lowpower: lowpower
 .PHONY: lowpower-rtl-equivalence
 lowpower-rtl-equivalence: lowpower
 	$(LP_MAKE) equivalence EQ_RTL_FILES="$(RTL_FILES)" EQ_NETLIST=$(LP_FINAL)/$(DESIGN).v \
-	    EQ_DIR=$(LP_BUILD)/eqcheck_released
+	    EQ_DIR=$(LP_BUILD)/equivalence_released
 
 # Router markers, antennas and slack of the routed layout
 lowpower-routed: lowpower
