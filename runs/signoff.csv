@@ -33,6 +33,23 @@ hawkweed_ecs_150,setup_slack_ns,0.242231
 hawkweed_ecs_150,synth_cells,96959
 hawkweed_ecs_150,timed_endpoints,100991
 hawkweed_ecs_150,wire_length_um,7.86989e+06
+hawkweed_ecs_150lp,bench_edges_per_channel_cycle,8
+hawkweed_ecs_150lp,bench_trim_latency_cycles,3
+hawkweed_ecs_150lp,bench_updates_per_cycle,4
+hawkweed_ecs_150lp,bench_vec_latency_cycles,2
+hawkweed_ecs_150lp,cell_area_um2,2.30753e+06
+hawkweed_ecs_150lp,core_area_um2,5.08639e+06
+hawkweed_ecs_150lp,die_area_um2,5.19132e+06
+hawkweed_ecs_150lp,excepted_endpoints,356
+hawkweed_ecs_150lp,exceptions,14
+hawkweed_ecs_150lp,hold_slack_ns,0.086099
+hawkweed_ecs_150lp,max_delays_ns,14.359
+hawkweed_ecs_150lp,period_ns,6.667
+hawkweed_ecs_150lp,power_mw,109.639
+hawkweed_ecs_150lp,setup_slack_ns,0.192766
+hawkweed_ecs_150lp,synth_cells,90095
+hawkweed_ecs_150lp,timed_endpoints,101327
+hawkweed_ecs_150lp,wire_length_um,7.5975e+06
 hawkweed_ecs_eco,bench_edges_per_channel_cycle,8
 hawkweed_ecs_eco,bench_trim_latency_cycles,3
 hawkweed_ecs_eco,bench_updates_per_cycle,4
