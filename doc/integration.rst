@@ -95,27 +95,30 @@ differs from the base's by at most 3 ps, as the table below gives.
 Input and output delays count from the mean register clock arrival of
 their clock. The written constraints name one register clock pin per clock
 as the reference. The table below gives each interface's budget and the
-worst setup slack at the slow corner in mode func (R20).
+worst setup slack at the slow corner in mode func (R20; the low-power
+revision from its sign-off run of R23, timed again port by port by
+``flow/port_slack.tcl``).
 
 .. table:: Port budgets
 
-   =============  =====  ==========  =========  ==========  ===============
-   Interface      Clock  External    Base       Production  Grade (150 MHz)
-   =============  =====  ==========  =========  ==========  ===============
-   ``ch_ctx*``    core   3.5 ns in   +2.512 ns  +2.505 ns   +1.451 ns
-   ``ch_edge_*``  core   3.5 ns in   +2.215 ns  +2.208 ns   +1.383 ns
-   ``ch_trim_*``  core   3.8 ns out  +1.408 ns  +1.661 ns   +0.542 ns
-   ``vec_in``     core   3.1 ns in   +2.891 ns  +2.884 ns   +1.808 ns
-   ``vec_out``    core   3.1 ns out  +3.291 ns  +3.292 ns   +2.251 ns
-   ``ahb_*`` in   fab    9.0 ns in   +8.187 ns  +8.189 ns   +8.356 ns
-   ``ahb_*`` out  fab    9.0 ns out  +8.209 ns  +8.208 ns   +8.517 ns
-   =============  =====  ==========  =========  ==========  ===============
+   =============  =====  ==========  =========  ==========  ===============  ============
+   Interface      Clock  External    Base       Production  Grade (150 MHz)  Low-power
+   =============  =====  ==========  =========  ==========  ===============  ============
+   ``ch_ctx*``    core   3.5 ns in   +2.512 ns  +2.505 ns   +1.451 ns        +1.473 ns
+   ``ch_edge_*``  core   3.5 ns in   +2.215 ns  +2.208 ns   +1.383 ns        +1.447 ns
+   ``ch_trim_*``  core   3.8 ns out  +1.408 ns  +1.661 ns   +0.542 ns        +0.544 ns
+   ``vec_in``     core   3.1 ns in   +2.891 ns  +2.884 ns   +1.808 ns        +1.750 ns
+   ``vec_out``    core   3.1 ns out  +3.291 ns  +3.292 ns   +2.251 ns        +2.275 ns
+   ``ahb_*`` in   fab    9.0 ns in   +8.187 ns  +8.189 ns   +8.356 ns        +8.203 ns
+   ``ahb_*`` out  fab    9.0 ns out  +8.209 ns  +8.208 ns   +8.517 ns        +8.354 ns
+   =============  =====  ==========  =========  ==========  ===============  ============
 
 The worst setup slack over every mode and corner is +0.547 ns in the
 base, +0.567 ns in the production stepping and +0.242 ns
 in the speed grade at 6.667 ns. The worst hold slack at the fast corner is
 +0.081 ns in the base at 40 ps of uncertainty, +0.061 ns in
-the production stepping and +0.088 ns in the speed grade at 60 ps, on
+the production stepping, +0.088 ns in the speed grade and +0.086 ns in its
+low-power revision (+0.193 ns setup) at 60 ps, on
 channel inputs, the vector bus or, in the grade, channel 7's context
 delay line.
 
@@ -148,8 +151,9 @@ are 0 in operation and 1 during shift, at 25 MHz on both clocks.
 
 The production stepping is an ECO of the base's routed database with a hold
 uncertainty of 60 ps and a maximum transition of 0.8 ns. The speed grade
-is the same RTL built anew at 6.667 ns in the base's die and core. The
-table below gives how each is rebuilt.
+is the same RTL built anew at 6.667 ns in the base's die and core, and its
+low-power revision the RTL with clock gates on seven register groups built
+the same way (section 12). The table below gives how each is rebuilt.
 
 .. table:: Revisions
 
@@ -159,6 +163,7 @@ table below gives how each is rebuilt.
    base        ``constraints/``               ``make final``         ``signoff/hawkweed_ecs.toml``
    production  ``eco/`` over the base's       ``make production``    ``signoff/hawkweed_ecs_eco.toml``
    grade       ``grade150/`` over the base's  ``make grade``         ``signoff/hawkweed_ecs_150.toml``
+   low-power   the grade's                    ``make lowpower``      ``signoff/hawkweed_ecs_150lp.toml``
    ==========  =============================  =====================  ======================================
 
 The ECO repaired transitions only, because no hold miss appeared at 60 ps.
@@ -372,7 +377,65 @@ workload is 130.61 mW at the typical corner against 115.47 mW for the base
 (R20). Its static drop is 0.43% (5.1 mV) on VDD and 0.23% (2.8 mV) on VSS,
 fed over its own supply pins (section 2).
 
-12. Known limits
+12. Low-power revision of the 150 MHz grade
+===========================================
+
+The low-power revision is the speed grade with clock gates on seven
+register groups that the workload clocks in every cycle but rarely
+changes: the lane accept and reject counters, the update and drop counters
+and the read data of each channel's registers, and each grid's override
+value (2,944 flops behind 168 new gates; run R23). Each gate's enable is
+the register's load condition in the released RTL, with ``scan_en`` on the
+gate's test enable, so every register holds the same value in every cycle,
+and every counter and register read gives the same word in the same cycle
+as in the grade. Period, limits, port budgets, latencies, scan chains,
+outline, pins and pin order are the grade's (``[frozen]`` against the
+base's layout passes). Only its hold multiplexers go: synthesis gives
+90,095 cells against the grade's 96,959, and 2.308 mm2 of placed cell area
+against 2.346.
+
+It is built by ``make lowpower`` into ``build/grade150lp``: the patch
+``grade150lp/rtl.patch`` is applied to a copy of ``rtl/``, and the grade's
+flow runs on it with the grade's constraints and settings and those of
+``grade150lp/settings.tcl`` (none differ yet). ``make signoff-lowpower``
+signs it off with ``signoff/hawkweed_ecs_150lp.toml``, whose locked limits
+are the grade's plus ``power_mw`` at most 115.5.
+
+.. table:: Power on the workload by class, typical corner, mW (runs R21, R23)
+
+   ======================================================  ======  ==============
+   Class                                                   Grade   Low-power
+   ======================================================  ======  ==============
+   Scan flops                                              74.11   57.16
+   Clock tree leaf buffers                                 22.08   18.85
+   SRAM macros                                             19.17   19.17
+   Clock tree trunk, root-delay and bank branch buffers    8.65    7.62
+   Logic, repair and port buffers, antenna and fill        5.59    5.44
+   Clock gates                                             1.00    1.41
+   Total (``power_mw``)                                    130.61  109.64
+   ======================================================  ======  ==============
+
+.. table:: Clock insertion delay, low-power revision (``make clock-report-grade150lp``)
+
+   ===================  =====  ==========  ========  ==========  ========
+   Sinks                Pins   Slow mean   Slow      Fast mean   Fast
+                                           skew                  skew
+   ===================  =====  ==========  ========  ==========  ========
+   core_clk registers   19527  2.374 ns    0.202 ns  1.045 ns    0.092 ns
+   core_clk grid SRAMs  16     2.305 ns    0.048 ns  1.019 ns    0.025 ns
+   core_clk bank SRAMs  8      0.871 ns    0.240 ns  0.411 ns    0.112 ns
+   fab_clk registers    76     0.722 ns    0.020 ns  0.302 ns    0.013 ns
+   ===================  =====  ==========  ========  ==========  ========
+
+The bank macros are clocked 1.40 to 1.64 ns ahead of the register mean at
+the slow corner. The worst setup slack over every mode and corner is
++0.193 ns, the worst hold slack +0.086 ns at the fast corner. Static drop
+is 0.37% (4.4 mV) on VDD and 0.27% (3.3 mV) on VSS. The port slack per
+interface is in the table of section 4. The chip treats the revision as a
+drop-in for the grade and the base, with 21 mW less on the board's
+supply than the grade.
+
+13. Known limits
 ================
 
 - The bank's 2-bit trim tag misses trim changes by multiples of 4

@@ -38,9 +38,20 @@ standard-cell area without macros (1.063 mm2).
    R20   base, release          +0.547 ns    0          +0.081 ns  0               0 router, 0 deck    2.334 mm2
    R20   ECO, release           +0.567 ns    0          +0.061 ns  n/a             0 router, 0 deck    2.336 mm2
    R20   grade, release         +0.242 ns    0          +0.088 ns  0               0 router, 0 deck    2.346 mm2
+   R22   ECO, full DRC deck     n/a          n/a        n/a        n/a             0 deck, 862 rules   2.336 mm2
+   R23a  low-power, layout      -0.623 ns    -3.405 ns  +0.066 ns  n/a             0 router            2.308 mm2
+   R23b  low-power, layout      +0.193 ns    0          +0.086 ns  n/a             0 router            2.308 mm2
+   R23   low-power, whole       +0.193 ns    0          +0.086 ns  0               0 router, 0 deck    2.308 mm2
+         sign-off
    ====  =====================  ===========  =========  =========  ==============  ==================  ==========
 
-R07, R09 and R17 are studies and have no row. R14 is the base layout
+R07, R09, R17 and R21 are studies and have no row (R21 is the grade's
+power by class and register group). R22 is the kit's full DRC deck on the
+production stepping alone. R23a and R23b are the two attempts of the
+grade's low-power revision, judged by the sign-off command's power, slack
+and electrical checks (109.94 and 109.64 mW against the goal of 115.5),
+and R23 is its whole sign-off at commit aecb7c8, which failed only the
+record check until a ``--record`` run wrote its row. R14 is the base layout
 timed by sign-off at the grade's 6.667 ns. R15 is the grade at 6.667 ns
 with 60 ps of hold uncertainty. R16a and R16b are the production ECO
 without loss of hold margin, on the base of R12 and on the base rebuilt

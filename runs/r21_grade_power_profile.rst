@@ -95,11 +95,11 @@ each.
 
 The six groups of the plan (reject counters, channel read data, drop,
 update counters, response read data and override values) are 2,048 flops
-and 12.1 mW here. The profile adds the lane accept counters: 1,024 flops,
+and 12.9 mW here. The profile adds the lane accept counters: 1,024 flops,
 5.80 mW, whose outputs move in 1.1% of cycles, because the workload's
 edges fall in a counting window of 1,251 of its 14,649 core cycles. The
 same gate serves them: they count only on a clear or an accepted edge.
-The seven groups are 3,072 flops and 17.9 mW, with 124 leaf buffers of
+The seven groups are 3,072 flops and 18.7 mW, with 125 leaf buffers of
 their own (1.71 mW). Gated, at about 0.3 uW a flop, and with 176 new gates
 at 2.5 uW, they should save 17 to 19 mW against the 15.1 mW needed.
 

@@ -96,26 +96,26 @@ a3d171a) at the slow corner with 5% OCV, hold also at the fast corner. The
 base and the production stepping give the same figures as in release 1.1
 (run R18, commit 80d87be).
 
-| Target | Limit | Base | Production | Grade (150 MHz) |
-|---|---|---|---|---|
-| core clock | 130 MHz (7.692 ns); grade 150 MHz (6.667 ns); setup uncertainty 0.25 ns | setup slack +0.547 ns | +0.567 ns | +0.242 ns |
-| fabric clock | 50 MHz, uncertainty 0.6 ns | included above | included above | included above |
-| scan shift | 25 MHz, chains of at most 1,000 | 23 x 849 on core_clk, 1 x 76 on fab_clk; shift simulation passes | same chains; passes | same chains; passes |
-| hold | base 40 ps, production and grade 60 ps uncertainty | +0.081 ns | +0.061 ns | +0.088 ns |
-| port budgets | 3.5 / 3.8 / 3.1 / 9 ns | met, worst +1.408 ns (trims) | met, worst +1.661 ns (trims) | met, worst +0.542 ns (trims) |
-| max transition | base 1.2 ns, production and grade 0.8 ns | met | met | met |
-| ECO change | at most 3% of cells, hold buffers under 2% of area, a few rows | n/a | 0.267%, none added (base's 0.772%), 14.88 um | n/a |
-| outline | about 2:1, within 7 mm2, die at most 5,250,000 um2 | 3,208.8 x 1,617.8 um, 5.19 mm2 | same (frozen check) | same, pins and pin order too (frozen check) |
-| starting utilization | 62%; grade: the base's core | 61.98% placed | n/a | 62.03% in the base's core |
-| pins and layers | south, north, west sides; signals Metal1 to TopMetal1 | floorplan check passes, sign-off routing layers met | same | same |
-| static IR drop | 3% per rail | 0.44% (5.2 mV) | 0.43% (5.2 mV) | 0.43% (5.1 mV) |
-| trim latency | at most 4 cycles | 3 cycles | 3 cycles | 3 cycles |
-| vector bus latency | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
-| throughput | 8 edges per channel-cycle, 4 updates per cycle | 8.000 and 4.000 | same | same |
-| size | about 95,000 cells, 12 SRAMs | 96,495 synthesized cells, 12 macros | same netlist plus 241 cells | 96,959 synthesized cells, 12 macros |
-| DRC, LVS | clean | clean (kit's full deck, extra rules too) | clean (kit's full deck, extra rules too, run R22) | clean (kit's full deck, extra rules too) |
-| equivalence | to the RTL | checker: full proof; sign-off `rtl`: all but 75 of 62,171 points proved | checker: full proof; sign-off `rtl`: all but 75 of 62,171 points proved | checker: full proof; sign-off `rtl`: all but 72 of 62,171 points proved |
-| power (workload) | none | 115.47 mW | 115.46 mW | 130.61 mW |
+| Target | Limit | Base | Production | Grade (150 MHz) | Low-power grade |
+|---|---|---|---|---|---|
+| core clock | 130 MHz (7.692 ns); grade and low-power grade 150 MHz (6.667 ns); setup uncertainty 0.25 ns | setup slack +0.547 ns | +0.567 ns | +0.242 ns | +0.193 ns |
+| fabric clock | 50 MHz, uncertainty 0.6 ns | included above | included above | included above | included above |
+| scan shift | 25 MHz, chains of at most 1,000 | 23 x 849 on core_clk, 1 x 76 on fab_clk; shift simulation passes | same chains; passes | same chains; passes | same chains; passes |
+| hold | base 40 ps, the others 60 ps uncertainty | +0.081 ns | +0.061 ns | +0.088 ns | +0.086 ns |
+| port budgets | 3.5 / 3.8 / 3.1 / 9 ns | met, worst +1.408 ns (trims) | met, worst +1.661 ns (trims) | met, worst +0.542 ns (trims) | met, worst +0.544 ns (trims) |
+| max transition | base 1.2 ns, the others 0.8 ns | met | met | met | met |
+| ECO change | at most 3% of cells, hold buffers under 2% of area, a few rows | n/a | 0.267%, none added (base's 0.772%), 14.88 um | n/a | n/a |
+| outline | about 2:1, within 7 mm2, die at most 5,250,000 um2 | 3,208.8 x 1,617.8 um, 5.19 mm2 | same (frozen check) | same, pins and pin order too (frozen check) | same, pins and pin order too (frozen check) |
+| starting utilization | 62%; grade: the base's core | 61.98% placed | n/a | 62.03% in the base's core | the grade's core and flow |
+| pins and layers | south, north, west sides; signals Metal1 to TopMetal1 | floorplan check passes, sign-off routing layers met | same | same | same |
+| static IR drop | 3% per rail | 0.44% (5.2 mV) | 0.43% (5.2 mV) | 0.43% (5.1 mV) | 0.37% (4.4 mV) |
+| trim latency | at most 4 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles |
+| vector bus latency | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
+| throughput | 8 edges per channel-cycle, 4 updates per cycle | 8.000 and 4.000 | same | same | same |
+| size | about 95,000 cells, 12 SRAMs | 96,495 synthesized cells, 12 macros | same netlist plus 241 cells | 96,959 synthesized cells, 12 macros | 90,095 synthesized cells (no hold multiplexers on 2,944 gated flops), 12 macros |
+| DRC, LVS | clean | clean (kit's full deck, extra rules too) | clean (kit's full deck, extra rules too, run R22) | clean (kit's full deck, extra rules too) | clean (kit's main rules) |
+| equivalence | to the RTL | checker: full proof; sign-off `rtl`: all but 75 of 62,171 points proved | checker: full proof; sign-off `rtl`: all but 75 of 62,171 points proved | checker: full proof; sign-off `rtl`: all but 72 of 62,171 points proved | checker: full proof against the patched RTL; sign-off `rtl`: all but 75 of 62,171 points proved |
+| power (workload) | low-power grade at most 115.5 mW; others none | 115.47 mW | 115.46 mW | 130.61 mW | 109.64 mW, goal at most 115.5 mW |
 
 Equivalence rests on two checks. The equivalence checker proves the
 routed netlist equal to a reference that synthesis' reader writes from the
@@ -166,7 +166,7 @@ tools, their versions and the step each runs are listed in
 ## Documents
 
 | Document | Contents |
-|---|---|
+|---|---|---|
 | [doc/interface.rst](doc/interface.rst) | ports, registers and behaviour, the specification |
 | [doc/plan.rst](doc/plan.rst) | structure, floorplan, clocking and budgets |
 | [doc/integration.rst](doc/integration.rst) | integration notes for the chip team, all three revisions |
