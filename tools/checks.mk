@@ -33,6 +33,10 @@ $(PLACE_DEF) $(PLACE_CHAINS): $(PLACE_DB) ;
 EQ_NETLIST   ?= $(PLACE_NETLIST)
 EQ_RTL_FILES ?= $(RTL_FILES)
 EQ_DIR       ?= $(BUILD)/eqcheck
+# A reset map such as 'core_rst_n: 0', held for EQ_RESET_CYCLES ticks, for
+# a claim from the reset on
+EQ_RESET        ?=
+EQ_RESET_CYCLES ?= 4
 EQ_WALL    ?= 1800
 EQ_THREADS ?= 4
 EQ_REMOVED := scan_out
@@ -59,6 +63,8 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST) $(EQ_LIBS)
 	    -e "s|@LIBERTY@|$(call quoted_list,$(realpath $(EQ_LIBS)))|" \
 	    -e "s|@HINTS@|$(realpath $(SYNTH_DIR)/stages)|" \
 	    -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@WALL@|$(EQ_WALL)|" \
+	    -e "s|^# @RESET@$$|$(if $(EQ_RESET),reset: {$(EQ_RESET)},# no reset: the claim holds from power-up)|" \
+	    -e "s|^# @RESET_CYCLES@$$|$(if $(EQ_RESET),reset_cycles: $(EQ_RESET_CYCLES),#)|" \
 	    tools/eqcheck_job.yaml > $(EQ_DIR)/job.yaml
 	@work=$$(realpath -e $(EQ_DIR)) && cd "$$work" || exit 1; \
 	start=$$(date +%s); status=0; \
