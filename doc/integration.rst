@@ -181,8 +181,9 @@ serves both revisions.
 =================
 
 ``make handoff`` writes the views of each revision to
-``build/handoff/base``, ``build/handoff/production`` and
-``build/handoff/grade150``, with the file names below.
+``build/handoff/base``, ``build/handoff/production``,
+``build/handoff/grade150`` and ``build/handoff/grade150lp``, with the file
+names below.
 
 .. table:: Views
 
@@ -215,18 +216,18 @@ with the revision's last sign-off run over sign-off's 1,000 worst endpoints
 of each mode, corner and check; it fails if a worst view slack is above
 sign-off's. On the R20 views, as view minus sign-off:
 
-.. table:: Worst view slack against sign-off's, mode func, R20, ns
+.. table:: Worst view slack against sign-off's, mode func, R20 (low-power grade R23), ns
 
-   =======  =====  ========  ==========  ========
-   Corner   Check  Base      Production  Grade
-   =======  =====  ========  ==========  ========
-   slow     setup  -0.121    -0.114      -0.085
-   slow     hold   -0.031    -0.028      -0.045
-   typical  setup  -0.012    -0.021      -0.062
-   typical  hold   -0.034    -0.033      -0.038
-   fast     setup  -0.018    -0.023      -0.050
-   fast     hold   -0.022    -0.023      -0.041
-   =======  =====  ========  ==========  ========
+   =======  =====  ========  ==========  ========  =========
+   Corner   Check  Base      Production  Grade     Low-power
+   =======  =====  ========  ==========  ========  =========
+   slow     setup  -0.121    -0.114      -0.085    -0.145
+   slow     hold   -0.031    -0.028      -0.045    -0.035
+   typical  setup  -0.012    -0.021      -0.062    -0.034
+   typical  hold   -0.034    -0.033      -0.038    -0.023
+   fast     setup  -0.018    -0.023      -0.050    -0.034
+   fast     hold   -0.022    -0.023      -0.041    -0.030
+   =======  =====  ========  ==========  ========  =========
 
 Every view is pessimistic at its worst path. Endpoint by endpoint, none of
 the 1,000 worst is optimistic at the fast corner, but at the slow corner
@@ -237,37 +238,47 @@ read is launched by the bank's early clock branch and captured at the end
 of the register tree, and the flow's extraction gives clock nets 8.3% more
 capacitance than sign-off's, so the capture clock comes later in the
 views. At the typical corner up to 65 endpoints are optimistic by up to
-13 ps. The chip team should time paths into and out of the block with the
+13 ps. In the low-power grade's views (R23), 94 of the 1,000 worst are
+optimistic at the slow corner in setup by up to 15 ps (bank 3's reads,
++0.487 ns or more) and one in hold by 9 ps, and in mode ``shift`` 96 by up
+to 36 ps, on scan outputs with over 26 ns of slack. The chip team should time paths into and out of the block with the
 views' worst slack in mind, not endpoint by endpoint at the slow corner
 (run R20). The bridge crossings under ``set_max_delay`` take no clock
 uncertainty, so in mode ``shift`` the views read them up to 7 ps over
 sign-off. The Liberty models carry no margin.
 
-The table below compares arcs of the slow models with the figures that the
-sign-off runs imply at the same ports (``make liberty-arcs``). For an input,
-the implied setup to the clock port is T - (L + B + slack), with L the mean
-register clock arrival and B the budget. For an output, the implied clock
-to output is T + L - B - U - slack, with U the setup uncertainty. The models
-hold neither the uncertainty nor the port driver, and sign-off adds a 5%
-derate, so its figures are larger by 0.07 to 0.59 ns in the base and the
-production stepping. In the grade they are larger by 0.03 to 0.38 ns.
-The grade's ``ahb_hsize[0]`` has no row in its sign-off table, whose worst
-AHB input is ``ahb_haddr[0]``, so ``make liberty-arcs`` ends with an error
-on it.
+``make liberty-arcs`` compares every port's arc of each slow model with
+the figure that the revision's sign-off run implies at the same port. The
+run's netlist, parasitics and applied constraints are timed again, one
+corner a session, by ``flow/port_slack.tcl``, which writes every port's
+worst setup slack. For an input, the implied setup to the clock port is
+T - (L + B + slack), with L the mean register clock arrival and B the
+budget. For an output, the implied clock to output is T + L - B - U -
+slack, with U the setup uncertainty. The check fails where a port is timed
+in one and not in the other, or is missing from one; on all four
+revisions it compared 2,747 ports (the two resets by their delay limit),
+found the two clock ports as clocks in both and 26 ports untimed in both
+(the 24 unread AHB inputs, ``scan_en`` and ``scan_mode``), and passed
+(base, production and grade on the release 1.2 runs of R20, the low-power
+grade on its run of R23). The models hold neither the uncertainty nor the
+port driver, and sign-off adds a 5% derate, so on inputs its figures are
+larger:
 
-.. table:: Liberty arcs against sign-off, slow corner (R20)
+.. table:: Liberty minus sign-off per interface, slow corner, lowest to highest over its ports, ns
 
-   =====================  ===============  ==========  =============  ================  ===================  ===========  ==============
-   Port                   Arc              Base model  Base sign-off  Production model  Production sign-off  Grade model  Grade sign-off
-   =====================  ===============  ==========  =============  ================  ===================  ===========  ==============
-   ``ch_ctx[43]``         setup            -0.978      -0.588         -0.975            -0.585               -1.137       -0.759
-   ``ch_edge_meas[588]``  setup            -0.683      -0.291         -0.679            -0.288               -1.133       -0.756
-   ``vec_in[189]``        setup            -0.987      -0.568         -0.983            -0.564               -1.215       -0.841
-   ``ahb_hsize[0]``       setup            1.439       2.024          1.433             2.021                n/a          n/a
-   ``ch_trim_fall[58]``   clock to output  4.400       4.502          4.174             4.253                3.721        3.802
-   ``vec_out[196]``       clock to output  3.247       3.319          3.249             3.322                2.751        2.783
-   ``ahb_hreadyout``      clock to output  2.858       2.981          2.859             2.982                2.266        2.439
-   =====================  ===============  ==========  =============  ================  ===================  ===========  ==============
+   ==================  =====  ===============  ===============  ===============  ===============
+   Interface           Ports  Base             Production       Grade            Low-power
+   ==================  =====  ===============  ===============  ===============  ===============
+   ``ch_ctx*`` in      64     -0.465 / -0.369  -0.451 / -0.359  -0.410 / -0.301  -0.416 / -0.324
+   ``ch_edge_*`` in    1792   -0.470 / -0.281  -0.456 / -0.266  -0.411 / -0.305  -0.399 / -0.286
+   ``vec_in`` in       320    -0.441 / -0.369  -0.439 / -0.368  -0.408 / -0.346  -0.436 / -0.357
+   ``ahb_*`` in        39     -0.613 / -0.581  -0.613 / -0.582  -0.536 / -0.504  -0.467 / -0.436
+   ``scan_in`` in      24     -0.606 / -0.252  -0.606 / -0.248  -0.534 / -0.220  -0.459 / -0.326
+   ``ch_trim_*`` out   128    -0.103 / +0.039  -0.094 / +0.024  -0.139 / -0.022  -0.114 / -0.032
+   ``vec_out`` out     320    -0.079 / +0.002  -0.080 / +0.001  -0.098 / -0.022  -0.099 / +0.005
+   ``ahb_*`` out       34     -0.137 / -0.012  -0.134 / -0.012  -0.173 / -0.100  -0.285 / -0.196
+   ``scan_out`` out    24     -0.186 / +0.004  -0.178 / +0.003  -0.151 / +0.011  -0.242 / -0.019
+   ==================  =====  ===============  ===============  ===============  ===============
 
 The model figures are in ns at 40 ps transitions and a 10 fF load.
 

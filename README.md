@@ -7,44 +7,55 @@ time-to-digital converters, accumulates their residuals per context in four
 accumulator banks, and writes corrected trims into eight correction grids
 while the pins keep reading them. An AHB-Lite port on a 50 MHz fabric clock
 sets offsets, gain and thresholds and reads the counters and memories. It is
-one flat block in IHP SG13G2 with 12 two-port SRAM macros, in three
-revisions: the base, a production stepping and a 150 MHz speed grade.
+one flat block in IHP SG13G2 with 12 two-port SRAM macros, in four
+revisions: the base, a production stepping, a 150 MHz speed grade and the
+grade's low-power revision.
 
 ![Routed layout of the base, run R18](runs/layout.png)
 
 ## Status
 
-All three revisions are **signed off** by the sign-off command. A clean
-checkout of commit a3d171a ran `make signoff SIGNOFF_FLAGS="--release -j 8"`,
-which rebuilt each layout and passed the sign-off command's release bars
-for every one (run R20):
+Release 1.2 (base, production stepping and 150 MHz grade) is **signed
+off**: a clean checkout of commit a3d171a ran `make signoff
+SIGNOFF_FLAGS="--release -j 8"`, which rebuilt each layout and passed the
+sign-off command's release bars and the project's own checks for all
+three (run R20). Release 1.1 (base and production stepping) stays commit
+80d87be (run R18).
 
-    SIGNOFF PASS hawkweed_ecs: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS hawkweed_ecs_eco: 31 passed; not applicable: rebuilt, levels, faults
-    SIGNOFF PASS hawkweed_ecs_150: 31 passed; not applicable: rebuilt, levels, faults
+The grade's **low-power revision** (`signoff/hawkweed_ecs_150lp.toml`)
+passes the whole sign-off: a clean checkout of commit cdcbb47 rebuilt it
+and ran the sign-off command with `--record` (run R23):
 
-with the project's own checks on each: scan shift through all 24 chains,
-the four-state reset check, the floorplan and scan check, the
-router-marker and slack check, and the equivalence proof of the routed
-netlist, all of which passed on all three. `make handoff` then wrote every
-view of all three, and `make handoff-compare` read them back against
-these sign-off runs.
+    SIGNOFF PASS hawkweed_ecs_150lp: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
-- **Release 1.2 (adds the 150 MHz grade) is commit a3d171a.** Release 1.1
-  (base and production stepping) stays commit 80d87be (run R18). At commit
-  a3d171a the base rebuilds to the same DEF and netlist, byte for byte, as
-  with the release 1.1 flow (the GDS differs only in the dates of its
-  headers), the production stepping's ECO is unchanged, and both give the
-  sign-off figures of release 1.1.
+It draws 109.64 mW on the workload at 6.667 ns, against the goal of
+115.5 mW and the grade's 130.61 mW, with setup +0.193 ns and hold
++0.086 ns, in the base's outline with its pins and pin order. Its RTL is
+the released RTL with clock gates on seven register groups that the
+workload clocks in every cycle but rarely changes (2,944 flops, 168
+gates; profile R21, attempts R23). The project's own checks pass on it:
+scan shift through all 24 chains, the four-state reset check on the
+patched RTL, the floorplan check (148 of 148), the router-marker and
+slack check, and the equivalence checker's full proof of its routed
+netlist against the patched RTL.
+
+Release 1.3 (all four) is the release run R24 of commit 91ec330, in
+progress when this was written.
+
+- At the commits of this work the base rebuilds to the same DEF and
+  netlist, byte for byte, as in releases 1.1 and 1.2, and the production
+  stepping and the grade to the same DEFs as in release 1.2.
 - The speed grade re-implements the frozen RTL at 6.667 ns in the base's
   die and core, with its pins and pin order (profile R14, closure R15).
   Its placement holds the bus corridor to 30% cell density, which keeps
   channel 7's queues beside their bank and passes all 148 floorplan
   targets (run R19).
-- The base and the production stepping were rebuilt for release 1.1: the
-  flow's extraction takes the kit's via resistance (run R17), and the
-  production ECO no longer spends hold margin on transition repairs (run
-  R16).
+- The kit's full DRC deck ran on the production stepping alone (run R22):
+  no marker, so it has now run to the end with no marker on all three
+  released layouts.
+- `make liberty-arcs` compares every port of each model with its worst
+  slack in the sign-off run's own timing and runs to the end on all four
+  revisions (integration notes, section 8).
 
 `signoff/pending` is empty. RTL freeze starts from commit 4159658.
 
@@ -75,14 +86,25 @@ Still open, with their reasons:
   layouts.
 - The hand-off views and sign-off extract with different engines. With the
   via resistance fixed and a 30 ps margin on every clock uncertainty of the
-  hand-off constraints, every view of all three revisions is pessimistic
-  at its worst path (`make handoff-compare`, run R20), but among sign-off's
-  1,000 worst endpoints, 47 to 68 of each revision stay optimistic at the
-  slow corner in setup by up to 24 ps, and 8 to 24 in hold by up to 48 ps,
-  all with more slack than the worst (integration notes, section 8).
-- `make liberty-arcs` fails on the grade: its `ahb_hsize[0]` has no row in
-  the sign-off command's slack table, so its model arc has nothing to be
-  compared with (run R20).
+  hand-off constraints, every view of all four revisions is pessimistic
+  at its worst path (`make handoff-compare`, runs R20 and R23), but among
+  sign-off's 1,000 worst endpoints, 47 to 94 of each revision stay
+  optimistic at the slow corner in setup by up to 24 ps, and 1 to 24 in
+  hold by up to 48 ps, all with more slack than the worst (integration
+  notes, section 8).
+- The released RTL against the low-power revision's netlist is undecided
+  by the equivalence checker (`make lowpower-rtl-equivalence`): without a
+  reset it finds no relation between the registers, and with both resets
+  held for 4 ticks it used up its 1,800 s budget (exit 2 both times, run
+  R23). The patched RTL is proven equal to that netlist, and the locked
+  testbench passes on the patched RTL and on the routed netlist (sign-off's
+  bench and gatesim checks), which cover the claim meanwhile; it is not a
+  proof that the two RTLs are equal.
+- The low-power revision leaves the grid's response read data ungated: its
+  only exact enable compares the macro's port B output, which comes 5.5 ns
+  after the clock at the slow corner, and such a gate missed setup by
+  0.62 ns (run R23). Its clock tree and settings are the grade's, since
+  gating alone met the goal; the kit's full DRC deck has not run on it.
 - A net that the production ECO splits makes its near loads faster, which
   the ECO's restore rule does not see. The lowest such endpoint lost 165 ps
   and ends at +0.090 ns, 29 ps above the input's worst, and the hold
@@ -94,7 +116,8 @@ The table gives each target of the specification against the measured
 result of each revision, from the sign-off command of run R20 (commit
 a3d171a) at the slow corner with 5% OCV, hold also at the fast corner. The
 base and the production stepping give the same figures as in release 1.1
-(run R18, commit 80d87be).
+(run R18, commit 80d87be). The low-power grade's figures come from its
+sign-off run R23 (commit cdcbb47).
 
 | Target | Limit | Base | Production | Grade (150 MHz) | Low-power grade |
 |---|---|---|---|---|---|
@@ -140,20 +163,26 @@ the layout checks, the early sign-off check of the placed layout, the
 floorplan and scan check, the equivalence proof of the last netlist, the
 production ECO with its change report, the report's own test, its router
 markers and slack and its netlist's equivalence proof, the density
-script's test, the hand-off comparison's test, and the 150 MHz grade's flow through routing with its
-router markers and slack. CI with the grade's step passed in 1,162 s
-(19 minutes) on commit bddee83, within the 35 minutes that allow the
-grade in it. `make signoff` rebuilds the base, the production
-stepping and the grade and runs the whole sign-off and the project's own
-checks on each (`SIGNOFF_FLAGS=--record` or `--release` passes to every
-sign-off run). `make handoff` writes the hand-off views of all three to
+script's test, the tests of the hand-off comparison and of the Liberty
+arc check, the 150 MHz grade's flow through routing with its router
+markers and slack, and the same for the grade's low-power revision. CI
+with the grade's step passed in 1,213 s (20 minutes) on commit 5d03736.
+The low-power step adds its synthesis and layout, which took 3 to 5
+minutes here (run R23), so CI is expected to stay within the 35 minutes
+that allow both grades in it; CI with that step has not been timed yet.
+`make signoff` rebuilds the base, the production
+stepping, the grade and its low-power revision and runs the whole sign-off
+and the project's own checks on each (`SIGNOFF_FLAGS=--record` or
+`--release` passes to every sign-off run). `make handoff` writes the hand-off views of all four to
 `build/handoff/`, and `make handoff-compare`, after `make signoff`, reads
 them back endpoint by endpoint against the sign-off runs. Other targets: `make bench` (testbench in Verilator),
 `make bench-sim` (the simulator), `make xcheck`, `make scan-sim`,
 `make equivalence`, `make synth`, `make place`, `make route`, `make final`,
 `make production`, `make grade`, `make grade-profile`, `make clock-report`,
 `make liberty-arcs`, `make metal-density`, `make drc-full`,
-`make drc-full-grade150`,
+`make drc-full-grade150`, `make lowpower`, `make signoff-lowpower`,
+`make lowpower-power`, `make lowpower-rtl-equivalence`,
+`make grade-power-profile`, `make liberty-arcs-test`,
 `make eco-hold-table`, `make layout-study`.
 
 Required tools: the `signoff` command, which is the project's sign-off and
@@ -169,7 +198,7 @@ tools, their versions and the step each runs are listed in
 |---|---|---|
 | [doc/interface.rst](doc/interface.rst) | ports, registers and behaviour, the specification |
 | [doc/plan.rst](doc/plan.rst) | structure, floorplan, clocking and budgets |
-| [doc/integration.rst](doc/integration.rst) | integration notes for the chip team, all three revisions |
+| [doc/integration.rst](doc/integration.rst) | integration notes for the chip team, all four revisions |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and their cover |
 | [runs/](runs/) | run table and records |
 | [signoff/pending](signoff/pending) | open sign-off items with their figures |
