@@ -173,7 +173,8 @@ separation from the released grade and the test enable of the new gates.
    LP-2   medium,     The grade's 130.6 mW looked like the base's flops,  The grade's own report was read by class: its       the profile run record, with
           not         tree and logic scaled by 150/130 plus the SRAMs     SRAMs draw 19.17 mW against 16.86 mW at 130 MHz,    ``macro_power_mw`` and the macros' rows
           confirmed   unscaled; if the SRAMs' power did not follow the    so they follow the clock, and the cut stays         (run R21)
-                      clock, the cut needed would be larger than planned. 15.1 mW.
+                      clock, the cut needed would be larger than          15.1 mW.
+                      planned.
    LP-3   medium      An energy of 25 fJ a cycle for every flop is the    Each group's measured power is used, with the       the profile run record (run R21: 5.3 to
                       average over all flops, gated ones included; a      figures for clocked and gated flops stated.         7.4 uW a flop clocked in every cycle, 0.10
                       flop clocked in every cycle costs 40 to 50 fJ, so                                                       to 0.55 uW behind a mostly shut gate)

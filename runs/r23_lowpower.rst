@@ -96,7 +96,59 @@ buffers fell by 3.23 mW although there are more of them (3,160 against
 2,972): those behind the new gates toggle only when the gates open. The
 168 new gates cost 0.41 mW.
 
+.. figure:: r23_lowpower.png
+   :width: 100%
+
+   The routed low-power revision (attempt 2), written by
+   ``flow/layout_image.tcl`` from its final DEF and scaled to 900 pixels:
+   the grade's floorplan, with the grid macros along the south edge and the
+   bank macros along the north.
+
 4. Sign-off
 ===========
 
-See run R24 for the whole sign-off of the revision and the release.
+``make signoff-lowpower`` in the working folder (commit aecb7c8, the
+layout of attempt 2) passed every check of the sign-off command but
+``record``, which wants a row in ``runs/signoff.csv``. A clean checkout
+of commit cdcbb47 then rebuilt the revision (its DEF byte for byte the
+working folder's) and ran the whole sign-off with ``--record`` (34
+minutes), which wrote the row:
+
+::
+
+    PASS  bench        16 of 16 items passed       PASS  gatesim      24 of 24 items passed
+    PASS  coverage     3 of 3 items passed         PASS  mutants      2 of 2 items passed
+    PASS  rtl          7 of 7 items passed         PASS  frozen       4 of 4 items passed
+    PASS  slack        36 of 36 items passed       PASS  clocks       16 of 16 items passed
+    PASS  electrical   19 of 19 items passed       PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed         PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed       PASS  goals        7 of 7 items passed
+    figures: power_mw=109.64 period_ns=6.667 setup_slack_ns=0.19277 hold_slack_ns=0.086099
+    SIGNOFF PASS hawkweed_ecs_150lp: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+(two columns of the run's check lines; the lock is not applicable where no
+lock lies beside the checkout, and ``signoff run --only lock`` passes on
+all four configurations in the project's folder). The ``rtl`` check left
+75 of 62,171 compare points to 20,000 random cycles, as in the base. The
+project's own checks on the working folder's layout:
+
+.. table:: Own checks of the low-power revision
+
+   ==============================================  ==========================================================
+   Check                                           Result
+   ==============================================  ==========================================================
+   four-state reset check on the patched RTL       XCHECK PASS
+   scan shift through all 24 chains                PASS (4 s)
+   floorplan and scan check                        148 passed, 0 missed
+   routed netlist against the patched RTL          equivalence checker: equivalent, certificate accepted (19 s)
+   router markers, antennas and slack              PASS
+   released RTL against the routed netlist         undecided: no relation between the registers without a
+                                                   reset (204 s); with both resets held 4 ticks, wall
+                                                   budget used up (1,792 s); exit 2 both times
+   hand-off views against sign-off                 PASS: every worst view slack below sign-off's
+   Liberty arcs against sign-off                   2,747 ports compared, none timed in one only
+   ==============================================  ==========================================================
+
+The released RTL against the patched RTL is therefore not proven; the
+locked testbench on the patched RTL (``bench``) and on the routed netlist
+(``gatesim``) covers it. The release run of all four is run R24.
