@@ -76,6 +76,45 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST) $(EQ_LIBS)
 	echo "eqcheck: PASS ($$seconds s)"
 
 # ---------------------------------------------------------------------------
+# One RTL unit against another version of it (gatesyn, eqcheck)
+# ---------------------------------------------------------------------------
+
+# The golden unit is written as a reference, the revised one is synthesized
+# on its own, and the netlist is proven equal to the golden from the unit's
+# reset on (eqcheck_unit_job.yaml). EQ_UNIT names the module, EQ_UNIT_GOLDEN
+# and EQ_UNIT_REVISED its sources with what it instantiates.
+EQ_UNIT         ?=
+EQ_UNIT_GOLDEN  ?=
+EQ_UNIT_REVISED ?=
+EQ_UNIT_DIR     ?= $(BUILD)/eqcheck_unit/$(EQ_UNIT)
+
+.PHONY: eqcheck-unit
+eqcheck-unit: $(EQ_LIBS) tools/eqcheck_unit_job.yaml
+	@test -n "$(EQ_UNIT)" -a -n "$(EQ_UNIT_GOLDEN)" -a -n "$(EQ_UNIT_REVISED)" \
+	    || { echo "eqcheck-unit: EQ_UNIT, EQ_UNIT_GOLDEN and EQ_UNIT_REVISED are needed"; exit 1; }
+	@echo "eqcheck-unit: $(EQ_UNIT) of $(EQ_UNIT_REVISED) against $(EQ_UNIT_GOLDEN)"
+	rm -rf $(EQ_UNIT_DIR)
+	mkdir -p $(EQ_UNIT_DIR)/inputs $(EQ_UNIT_DIR)/outputs
+	gatesyn ref --top $(EQ_UNIT) $(addprefix --lib ,$(EQ_LIBS)) --threads $(EQ_THREADS) \
+	    -o $(EQ_UNIT_DIR)/inputs/golden.v $(EQ_UNIT_GOLDEN) > $(EQ_UNIT_DIR)/golden.log 2>&1 \
+	    || { tail -20 $(EQ_UNIT_DIR)/golden.log; exit 1; }
+	gatesyn --top $(EQ_UNIT) $(addprefix --lib ,$(EQ_LIBS)) --lef $(TECH_LEF) --threads $(EQ_THREADS) \
+	    --same-polarity --stages $(EQ_UNIT_DIR)/stages -o $(EQ_UNIT_DIR)/inputs/netlist.v \
+	    $(EQ_UNIT_REVISED) > $(EQ_UNIT_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_UNIT_DIR)/netlist.log; exit 1; }
+	sed -e "s|@TOP@|$(EQ_UNIT)|g" \
+	    -e "s|@LIBERTY@|$(call quoted_list,$(realpath $(EQ_LIBS)))|" \
+	    -e "s|@HINTS@|$(realpath $(EQ_UNIT_DIR)/stages)|" \
+	    -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@WALL@|$(EQ_WALL)|" \
+	    tools/eqcheck_unit_job.yaml > $(EQ_UNIT_DIR)/job.yaml
+	@work=$$(realpath -e $(EQ_UNIT_DIR)) && cd "$$work" || exit 1; \
+	start=$$(date +%s); status=0; \
+	timeout $$(($(EQ_WALL) + 300)) eqcheck --config job.yaml > outputs/eqcheck.out 2>&1 || status=$$?; \
+	seconds=$$(($$(date +%s) - start)); \
+	grep -h 'Verdict:' outputs/eqcheck.out || tail -20 outputs/eqcheck.out; \
+	if [ $$status -ne 0 ]; then echo "eqcheck-unit: FAIL (exit $$status, $$seconds s), see $(EQ_UNIT_DIR)/outputs"; exit 1; fi; \
+	echo "eqcheck-unit: PASS $(EQ_UNIT) ($$seconds s)"
+
+# ---------------------------------------------------------------------------
 # Scan shift simulation (Poppy)
 # ---------------------------------------------------------------------------
 
