@@ -56,15 +56,16 @@ lowpower-final: lowpower-%: $(FINAL_DEF) $(LP_RTL_LIST)
 # ---------------------------------------------------------------------------
 
 # The whole sign-off and the project's own checks, as for the grade, with
-# the four-state reset check on the patched RTL. The released RTL against
-# the revision's netlist (lowpower-rtl-equivalence) is left out: the
-# checker did not decide it in its 30-minute budget (run R23), so it stays
-# an open item and a target of its own.
+# the four-state reset check on the patched RTL and the patched units
+# against the released ones. The released RTL against the revision's whole
+# netlist (lowpower-rtl-equivalence) is left out: the checker did not
+# decide it in its 30-minute budget (run R23), so it is a target of its own.
 .PHONY: signoff-lowpower lowpower-routed lowpower-power
 signoff-lowpower: lowpower
 	@echo "=== sign-off: 150 MHz grade, low-power revision"
 	signoff run $(LP_CONFIG) -D final=$(LP_FINAL) -D synth=$(LP_BUILD)/synth $(SIGNOFF_FLAGS) ; status=$$?; \
 	$(MAKE) --no-print-directory xcheck XCHECK_LIST=$(LP_RTL_LIST) XCHECK_DIR=$(LP_BUILD)/xcheck || status=1; \
+	$(MAKE) --no-print-directory lowpower-unit-equivalence || status=1; \
 	$(LP_MAKE) scan-sim check-floorplan || status=1; \
 	$(LP_MAKE) equivalence EQ_NETLIST=$(LP_FINAL)/$(DESIGN).v || status=1; \
 	$(PYTHON) scripts/check_flow.py --route $(LP_BUILD)/route --final $(LP_FINAL) || status=1; \
@@ -80,6 +81,25 @@ signoff-lowpower: lowpower
 lowpower-rtl-equivalence: lowpower
 	$(LP_MAKE) equivalence EQ_RTL_FILES="$(RTL_FILES)" EQ_NETLIST=$(LP_FINAL)/$(DESIGN).v \
 	    EQ_DIR=$(LP_BUILD)/equivalence_released EQ_RESET="core_rst_n: 0, fab_rst_n: 0"
+
+# The patch changes two units. Each patched unit, synthesized on its own,
+# against the released unit, from the unit's reset on: with the proof of
+# the routed netlist against the patched RTL, this takes the released RTL
+# to the revision unit by unit. The other units are the released files.
+LP_UNITS := ecs_chan_regs ecs_grid
+LP_UNIT_FILES_ecs_chan_regs := ecs_clock_gate.sv ecs_chan_regs.sv
+LP_UNIT_FILES_ecs_grid      := ecs_clock_gate.sv ecs_sram_grid.sv ecs_grid.sv
+
+.PHONY: lowpower-unit-equivalence
+lowpower-unit-equivalence: $(LP_RTL_LIST)
+	@for file in $(notdir $(RTL_FILES)); do \
+	  case " $(foreach unit,$(LP_UNITS),$(LP_UNIT_FILES_$(unit))) " in *" $$file "*) continue;; esac; \
+	  cmp -s rtl/$$file $(LP_RTL)/$$file || { echo "lowpower-unit-equivalence: $$file is patched but not proven"; exit 1; }; \
+	done
+	$(foreach unit,$(LP_UNITS),$(MAKE) --no-print-directory eqcheck-unit EQ_UNIT=$(unit) \
+	    EQ_UNIT_DIR=$(LP_BUILD)/unit_equivalence/$(unit) \
+	    EQ_UNIT_GOLDEN="$(addprefix rtl/,$(LP_UNIT_FILES_$(unit)))" \
+	    EQ_UNIT_REVISED="$(addprefix $(LP_RTL)/,$(LP_UNIT_FILES_$(unit)))" &&) true
 
 # Router markers, antennas and slack of the routed layout
 lowpower-routed: lowpower
