@@ -410,7 +410,10 @@ It is built by ``make lowpower`` into ``build/grade150lp``: the patch
 flow runs on it with the grade's constraints and settings and those of
 ``grade150lp/settings.tcl`` (none differ yet). ``make signoff-lowpower``
 signs it off with ``signoff/hawkweed_ecs_150lp.toml``, whose locked limits
-are the grade's plus ``power_mw`` at most 115.5.
+are the grade's plus ``power_mw`` at most 115.5. Its routed netlist is
+proven equal to the patched RTL, and the two patched units to the released
+ones from reset (``make lowpower-unit-equivalence``); a proof of the
+released RTL against the whole netlist was not decided (run R23).
 
 .. table:: Power on the workload by class, typical corner, mW (runs R21, R23)
 
@@ -461,6 +464,9 @@ supply than the grade.
   corridor (run R19).
 - A net that the production ECO splits makes its near loads faster; the
   lowest such endpoint lost 165 ps and ends at +0.090 ns (run R16).
+- The low-power revision leaves the grids' response read data ungated,
+  and the released RTL is proven equal to it unit by unit, not in one
+  proof of the top (run R23).
 - The hand-off views differ from sign-off net by net; the 30 ps margin
   keeps every worst path pessimistic but leaves slow-corner endpoints
   optimistic by up to 24 ps in setup and 48 ps in hold, all with more slack

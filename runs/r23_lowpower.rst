@@ -144,11 +144,19 @@ project's own checks on the working folder's layout:
    router markers, antennas and slack              PASS
    released RTL against the routed netlist         undecided: no relation between the registers without a
                                                    reset (204 s); with both resets held 4 ticks, wall
-                                                   budget used up (1,792 s); exit 2 both times
+                                                   budget used up (1,792 s); with clock gates taken as
+                                                   enables and both resets for 1 tick, budget used up
+                                                   (1,800 s); exit 2 every time
+   patched units against the released ones         ``ecs_chan_regs`` and ``ecs_grid``: equivalent from
+                                                   reset, certificates accepted (about 1 s each); a copy
+                                                   with a wrong update counter enable: not equivalent
    hand-off views against sign-off                 PASS: every worst view slack below sign-off's
    Liberty arcs against sign-off                   2,747 ports compared, none timed in one only
    ==============================================  ==========================================================
 
-The released RTL against the patched RTL is therefore not proven; the
-locked testbench on the patched RTL (``bench``) and on the routed netlist
-(``gatesim``) covers it. The release run of all four is run R24.
+The released RTL against the patched RTL is therefore proven unit by unit
+(the patch touches only ``ecs_chan_regs`` and ``ecs_grid``, and the unit
+target checks that every other file is the released one), not in one
+proof of the top; the locked testbench on the patched RTL (``bench``) and
+on the routed netlist (``gatesim``) passes as well. The release run of all
+four is run R24.

@@ -36,8 +36,9 @@ workload clocks in every cycle but rarely changes (2,944 flops, 168
 gates; profile R21, attempts R23). The project's own checks pass on it:
 scan shift through all 24 chains, the four-state reset check on the
 patched RTL, the floorplan check (148 of 148), the router-marker and
-slack check, and the equivalence checker's full proof of its routed
-netlist against the patched RTL.
+slack check, the equivalence checker's full proof of its routed netlist
+against the patched RTL, and its proofs of the two patched units against
+the released ones.
 
 Release 1.3 (all four) is the release run R24 of commit 91ec330, in
 progress when this was written.
@@ -92,14 +93,14 @@ Still open, with their reasons:
   optimistic at the slow corner in setup by up to 24 ps, and 1 to 24 in
   hold by up to 48 ps, all with more slack than the worst (integration
   notes, section 8).
-- The released RTL against the low-power revision's netlist is undecided
-  by the equivalence checker (`make lowpower-rtl-equivalence`): without a
-  reset it finds no relation between the registers, and with both resets
-  held for 4 ticks it used up its 1,800 s budget (exit 2 both times, run
-  R23). The patched RTL is proven equal to that netlist, and the locked
-  testbench passes on the patched RTL and on the routed netlist (sign-off's
-  bench and gatesim checks), which cover the claim meanwhile; it is not a
-  proof that the two RTLs are equal.
+- The released RTL against the low-power revision's whole netlist is
+  undecided by the equivalence checker (`make lowpower-rtl-equivalence`,
+  three tries, exit 2, run R23). The patch changes two units, and each
+  patched unit is proven equal to the released one from its reset on
+  (`make lowpower-unit-equivalence`, with a reset release taken as settled
+  at the clock edge, which sign-off's recovery and removal checks cover);
+  with the proof of the netlist against the patched RTL, the two RTLs are
+  so shown equal unit by unit, not in one proof of the top.
 - The low-power revision leaves the grid's response read data ungated: its
   only exact enable compares the macro's port B output, which comes 5.5 ns
   after the clock at the slow corner, and such a gate missed setup by
