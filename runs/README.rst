@@ -43,6 +43,10 @@ standard-cell area without macros (1.063 mm2).
    R23b  low-power, layout      +0.193 ns    0          +0.086 ns  n/a             0 router            2.308 mm2
    R23   low-power, whole       +0.193 ns    0          +0.086 ns  0               0 router, 0 deck    2.308 mm2
          sign-off
+   R24   base, release          +0.547 ns    0          +0.081 ns  0               0 router, 0 deck    2.334 mm2
+   R24   ECO, release           +0.567 ns    0          +0.061 ns  n/a             0 router, 0 deck    2.336 mm2
+   R24   grade, release         +0.242 ns    0          +0.088 ns  0               0 router, 0 deck    2.346 mm2
+   R24   low-power, release     +0.193 ns    0          +0.086 ns  0               0 router, 0 deck    2.308 mm2
    ====  =====================  ===========  =========  =========  ==============  ==================  ==========
 
 R07, R09, R17 and R21 are studies and have no row (R21 is the grade's
@@ -51,7 +55,8 @@ production stepping alone. R23a and R23b are the two attempts of the
 grade's low-power revision, judged by the sign-off command's power, slack
 and electrical checks (109.94 and 109.64 mW against the goal of 115.5),
 and R23 is its whole sign-off at commit aecb7c8, which failed only the
-record check until a ``--record`` run wrote its row. R14 is the base layout
+record check until a ``--record`` run wrote its row. R24 is the release
+run of all four at commit 91ec330 (release 1.3). R14 is the base layout
 timed by sign-off at the grade's 6.667 ns. R15 is the grade at 6.667 ns
 with 60 ps of hold uncertainty. R16a and R16b are the production ECO
 without loss of hold margin, on the base of R12 and on the base rebuilt
@@ -71,9 +76,11 @@ over the real track capacity, and R04 and R05 exceeded only the adjusted
 capacity that the router is given, with free tracks left.
 
 The layout picture in this folder (``layout.png``) is the routed base of
-R18, scaled down; R20 rebuilt the same layout. ``signoff.csv`` holds the
-figures of the last recorded sign-off run of each configuration:
-``hawkweed_ecs`` from R12, ``hawkweed_ecs_eco`` from R11b and
-``hawkweed_ecs_150`` from R19. The release run R20 passed the record check
-against them, and R13 and R18 against the records of their time (the
-grade's then from R15).
+R18, scaled down; R20 and R24 rebuilt the same layout, and
+``r23_lowpower.png`` is the routed low-power grade. ``signoff.csv`` holds
+the figures of the last recorded sign-off run of each configuration:
+``hawkweed_ecs`` from R12, ``hawkweed_ecs_eco`` from R11b,
+``hawkweed_ecs_150`` from R19 and ``hawkweed_ecs_150lp`` from the
+``--record`` run of R23. The release run R24 passed the record check
+against them, R20 against the first three, and R13 and R18 against the
+records of their time (the grade's then from R15).

@@ -15,33 +15,36 @@ grade's low-power revision.
 
 ## Status
 
-Release 1.2 (base, production stepping and 150 MHz grade) is **signed
-off**: a clean checkout of commit a3d171a ran `make signoff
-SIGNOFF_FLAGS="--release -j 8"`, which rebuilt each layout and passed the
-sign-off command's release bars and the project's own checks for all
-three (run R20). Release 1.1 (base and production stepping) stays commit
-80d87be (run R18).
+All four revisions are **signed off** by the sign-off command. **Release
+1.3 is commit 91ec330.** A clean clone of the repository built the four
+layouts and ran `make signoff SIGNOFF_FLAGS="--release -j 8"`, which
+passed the sign-off command's release bars and the project's own checks
+for every one (run R24, 135 minutes):
+
+    SIGNOFF PASS hawkweed_ecs: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS hawkweed_ecs_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS hawkweed_ecs_150: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS hawkweed_ecs_150lp: 30 passed; not applicable: lock, rebuilt, levels, faults
+    signoff: all four PASS
+
+(no lock lay beside that clone; `signoff run --only lock` passes for all
+four in the project's folder). The own checks: scan shift through all 24
+chains, the four-state reset check, the floorplan and scan check, the
+router-marker and slack check, and the equivalence proof of each routed
+netlist against its RTL. Releases 1.2 (commit a3d171a, run R20) and 1.1
+(commit 80d87be, run R18) hold the same base, production and grade
+layouts.
 
 The grade's **low-power revision** (`signoff/hawkweed_ecs_150lp.toml`)
-passes the whole sign-off: a clean checkout of commit cdcbb47 rebuilt it
-and ran the sign-off command with `--record` (run R23):
-
-    SIGNOFF PASS hawkweed_ecs_150lp: 29 passed; not applicable: lock, rebuilt, levels, faults, record
-
-It draws 109.64 mW on the workload at 6.667 ns, against the goal of
+draws 109.64 mW on the workload at 6.667 ns, against the goal of
 115.5 mW and the grade's 130.61 mW, with setup +0.193 ns and hold
 +0.086 ns, in the base's outline with its pins and pin order. Its RTL is
 the released RTL with clock gates on seven register groups that the
 workload clocks in every cycle but rarely changes (2,944 flops, 168
-gates; profile R21, attempts R23). The project's own checks pass on it:
-scan shift through all 24 chains, the four-state reset check on the
-patched RTL, the floorplan check (148 of 148), the router-marker and
-slack check, the equivalence checker's full proof of its routed netlist
-against the patched RTL, and its proofs of the two patched units against
-the released ones.
-
-Release 1.3 (all four) is the release run R24 of commit 91ec330, in
-progress when this was written.
+gates; profile R21, attempts and sign-off R23). Its two patched units are
+proven equal to the released ones from reset (`make
+lowpower-unit-equivalence`, run R23, added to its sign-off target after
+the release commit).
 
 - At the commits of this work the base rebuilds to the same DEF and
   netlist, byte for byte, as in releases 1.1 and 1.2, and the production
@@ -114,11 +117,10 @@ Still open, with their reasons:
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result of each revision, from the sign-off command of run R20 (commit
-a3d171a) at the slow corner with 5% OCV, hold also at the fast corner. The
-base and the production stepping give the same figures as in release 1.1
-(run R18, commit 80d87be). The low-power grade's figures come from its
-sign-off run R23 (commit cdcbb47).
+result of each revision, from the sign-off command of the release run R24
+(commit 91ec330) at the slow corner with 5% OCV, hold also at the fast
+corner. The base, production and grade figures are those of releases 1.1
+and 1.2 (runs R18 and R20).
 
 | Target | Limit | Base | Production | Grade (150 MHz) | Low-power grade |
 |---|---|---|---|---|---|
