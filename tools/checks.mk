@@ -151,5 +151,6 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_DEF) $(SCAN_REPORT) $(SCAN_MODELS) $(SCAN_SOURC
 	echo "scan-sim: PASS ($$seconds s)"
 
 # Tool-neutral name of the equivalence target
-.PHONY: equivalence
+.PHONY: equivalence unit-equivalence
 equivalence: eqcheck
+unit-equivalence: eqcheck-unit
