@@ -96,7 +96,7 @@ lowpower-unit-equivalence: $(LP_RTL_LIST)
 	  case " $(foreach unit,$(LP_UNITS),$(LP_UNIT_FILES_$(unit))) " in *" $$file "*) continue;; esac; \
 	  cmp -s rtl/$$file $(LP_RTL)/$$file || { echo "lowpower-unit-equivalence: $$file is patched but not proven"; exit 1; }; \
 	done
-	$(foreach unit,$(LP_UNITS),$(MAKE) --no-print-directory eqcheck-unit EQ_UNIT=$(unit) \
+	$(foreach unit,$(LP_UNITS),$(MAKE) --no-print-directory unit-equivalence EQ_UNIT=$(unit) \
 	    EQ_UNIT_DIR=$(LP_BUILD)/unit_equivalence/$(unit) \
 	    EQ_UNIT_GOLDEN="$(addprefix rtl/,$(LP_UNIT_FILES_$(unit)))" \
 	    EQ_UNIT_REVISED="$(addprefix $(LP_RTL)/,$(LP_UNIT_FILES_$(unit)))" &&) true
