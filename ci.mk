@@ -10,7 +10,7 @@ CI_DIR         := $(BUILD)/ci
 # ---------------------------------------------------------------------------
 
 # Each step runs whatever failed before it, and the summary line counts them.
-CI_STEPS := model function flow routed layout early floorplan equivalence production density handoff grade lowpower
+CI_STEPS := docs model function flow routed layout early floorplan equivalence production density handoff grade lowpower
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -28,6 +28,15 @@ ci:
 	failed=$$(grep -l fail $(CI_DIR)/*.result | wc -l); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Markdown tables and local links of the README, and the check's own test
+ci-docs:
+	$(MAKE) --no-print-directory docs-check
+
+.PHONY: docs-check
+docs-check:
+	$(PYTHON) tests/docs/test_check_markdown.py
+	$(PYTHON) scripts/check_markdown.py README.md
 
 # Reference model against hand-computed values
 ci-model:
@@ -135,19 +144,21 @@ signoff-eco: production
 # configurations leave out for run time, on each revision's GDS. The
 # configuration is a copy of the revision's own with extra_rules set. Two
 # jobs at a time, since four side by side ran out of memory; drc-full runs
-# the base and the production stepping, drc-full-grade150 the grade.
+# the base and the production stepping, drc-full-grade150 the grade and
+# drc-full-grade150lp the grade's low-power revision.
 DRC_FULL_DIR := $(BUILD)/drc_full
 # Cores of one deck; two decks side by side take 2 each, one alone up to 8.
 DRC_FULL_JOBS ?= 2
 
-.PHONY: drc-full drc-full-base drc-full-production drc-full-grade150
+.PHONY: drc-full drc-full-base drc-full-production drc-full-grade150 drc-full-grade150lp
 drc-full: drc-full-base drc-full-production
 
 drc-full-base: final
 drc-full-production: production
 drc-full-grade150: grade
+drc-full-grade150lp: lowpower
 
-drc-full-base drc-full-production drc-full-grade150: drc-full-%:
+drc-full-base drc-full-production drc-full-grade150 drc-full-grade150lp: drc-full-%:
 	mkdir -p $(DRC_FULL_DIR)/config
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_CONFIG_$*) > $(DRC_FULL_DIR)/config/$(notdir $(DRC_CONFIG_$*))
 	grep -qx 'extra_rules = true' $(DRC_FULL_DIR)/config/$(notdir $(DRC_CONFIG_$*))
@@ -159,4 +170,6 @@ DRC_VARS_base          = -D final=$(FINAL_DIR)
 DRC_VARS_production    = -D production=$(PRODUCTION_DIR)
 DRC_CONFIG_grade150    = $(GRADE_CONFIG)
 DRC_VARS_grade150      = -D final=$(GRADE_FINAL) -D synth=$(GRADE_BUILD)/synth
+DRC_CONFIG_grade150lp  = $(LP_CONFIG)
+DRC_VARS_grade150lp    = -D final=$(LP_FINAL) -D synth=$(LP_BUILD)/synth
 
