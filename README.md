@@ -107,7 +107,8 @@ Still open, with their reasons:
 - The low-power revision leaves the grid's response read data ungated: its
   only exact enable compares the macro's port B output, which comes 5.5 ns
   after the clock at the slow corner, and such a gate missed setup by
-  0.62 ns (run R23). Its clock tree and settings are the grade's, since
+  0.62 ns in the sign-off command (-0.623 ns; -0.697 ns in the flow's own
+  timer, run R23, attempt 1). Its clock tree and settings are the grade's, since
   gating alone met the goal; the kit's full DRC deck has not run on it.
 - A net that the production ECO splits makes its near loads faster, which
   the ECO's restore rule does not see. The lowest such endpoint lost 165 ps
@@ -198,7 +199,7 @@ tools, their versions and the step each runs are listed in
 ## Documents
 
 | Document | Contents |
-|---|---|---|
+|---|---|
 | [doc/interface.rst](doc/interface.rst) | ports, registers and behaviour, the specification |
 | [doc/plan.rst](doc/plan.rst) | structure, floorplan, clocking and budgets |
 | [doc/integration.rst](doc/integration.rst) | integration notes for the chip team, all four revisions |
