@@ -60,8 +60,10 @@ Attempt 1 missed setup on the eight response read data gates only (8 of
 40,415 endpoints, 3.4 ns in all): that register loads in every cycle, so
 its only exact enable compares the macro's port B output with the
 register, and that output arrives 5.46 ns after the macro's clock at the
-slow corner (worst: ``g_chan[5].grid.sram.macro/B_DOUT[1]`` to
-``g_chan[5].grid.mem_resp_gate.icg/GATE``, -0.697 ns in the flow). An
+slow corner (the flow's own timer: worst -0.697 ns, from
+``g_chan[5].grid.sram.macro/B_DOUT[1]`` to
+``g_chan[5].grid.mem_resp_gate.icg/GATE``; the sign-off command: worst
+-0.623 ns, the table's figure, also on these gates). An
 enable from the port's last access would change what the register holds
 after a port write, so the gate was removed (0.78 mW stays).
 
