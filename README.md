@@ -133,7 +133,7 @@ and 1.2 (runs R18 and R20).
 | max transition | base 1.2 ns, the others 0.8 ns | met | met | met | met |
 | ECO change | at most 3% of cells, hold buffers under 2% of area, a few rows | n/a | 0.267%, none added (base's 0.772%), 14.88 um | n/a | n/a |
 | outline | about 2:1, within 7 mm2, die at most 5,250,000 um2 | 3,208.8 x 1,617.8 um, 5.19 mm2 | same (frozen check) | same, pins and pin order too (frozen check) | same, pins and pin order too (frozen check) |
-| starting utilization | 62%; grade: the base's core | 61.98% placed | n/a | 62.03% in the base's core | the grade's core and flow |
+| starting utilization | 62%; grade: the base's core | 61.98% placed | n/a | 62.03% in the base's core | 60.94% in the base's core (64.80% after placement; run R25) |
 | pins and layers | south, north, west sides; signals Metal1 to TopMetal1 | floorplan check passes, sign-off routing layers met | same | same | same |
 | static IR drop | 3% per rail | 0.44% (5.2 mV) | 0.43% (5.2 mV) | 0.43% (5.1 mV) | 0.37% (4.4 mV) |
 | trim latency | at most 4 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles |
