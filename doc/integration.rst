@@ -340,8 +340,14 @@ fourth run (run R22, 2026-12-23) took the production stepping alone on the
 machine, at eight jobs (``make drc-full-production DRC_FULL_JOBS=8``), on
 its layout rebuilt at commit 5d03736, whose DEF is release 1.2's byte for
 byte: all 862 rules ran, with no marker, in 56 minutes and at most 22 GB.
-The full deck has so run to the end on all three released layouts with no
-marker. The release runs pass the main rules on every revision.
+A fifth run (run R25, 2026-12-24) took the low-power revision alone, at
+eight jobs (``make drc-full-grade150lp DRC_FULL_JOBS=8``), on its layout
+rebuilt at commit 091a869 and at the release 1.3 commit 91ec330 to the
+same DEF, byte for byte (sha256 2f176602...24577e0): all 862 rules ran,
+with no marker, in 98.5 minutes (extra group 0 alone 84 minutes) and at
+most 21 GB. The full deck has so run to the end on all four revisions'
+layouts with no marker. The release runs pass the main rules on every
+revision.
 
 11. 150 MHz speed grade
 =======================
@@ -403,7 +409,11 @@ as in the grade. Period, limits, port budgets, latencies, scan chains,
 outline, pins and pin order are the grade's (``[frozen]`` against the
 base's layout passes). Only its hold multiplexers go: synthesis gives
 90,095 cells against the grade's 96,959, and 2.308 mm2 of placed cell area
-against 2.346.
+against 2.346. Its starting utilization in the base's core, counted as the
+floorplan counts it (scan flops, cells and macros over the core), is
+60.94%, against 62.03% for the grade, and its placed layout reaches 64.80%
+(``build/grade150lp/floorplan/reports/core_size.rpt`` and
+``place/reports/utilization.rpt``; the build of run R25).
 
 It is built by ``make lowpower`` into ``build/grade150lp``: the patch
 ``grade150lp/rtl.patch`` is applied to a copy of ``rtl/``, and the grade's

@@ -54,9 +54,10 @@ the release commit).
   Its placement holds the bus corridor to 30% cell density, which keeps
   channel 7's queues beside their bank and passes all 148 floorplan
   targets (run R19).
-- The kit's full DRC deck ran on the production stepping alone (run R22):
-  no marker, so it has now run to the end with no marker on all three
-  released layouts.
+- The kit's full DRC deck ran on the production stepping alone (run R22)
+  and on the low-power revision alone, on release 1.3's layout (run R25):
+  no marker, so it has now run to the end with no marker on all four
+  revisions' layouts.
 - `make liberty-arcs` compares every port of each model with its worst
   slack in the sign-off run's own timing and runs to the end on all four
   revisions (integration notes, section 8).
@@ -68,13 +69,16 @@ Still open, with their reasons:
 - The block carries no metal fill. Every routing layer is under the kit's
   density minimum before fill (Metal1 30.9%, Metal2 15.5%, against 35%),
   which the chip's fill must cover (integration notes, section 9).
-- The release runs check the kit's main DRC rules. The kit's full deck,
-  extra rules included (862 rules), last ran to the end on the base and the
-  grade of release 1.2 (run R20, `make drc-full-base`,
-  `make drc-full-grade150`) and on the production stepping, whose layout is
-  release 1.2's, on 2026-12-23 (run R22, `make drc-full-production
-  DRC_FULL_JOBS=8`, alone on the machine, 56 minutes): no marker on any of
-  the three. It has not run on the low-power revision.
+- The release runs check the kit's main DRC rules only. The kit's full
+  deck, extra rules included (862 rules), ran to the end outside them: on
+  the base and the grade of release 1.2 (run R20, `make drc-full-base`,
+  `make drc-full-grade150`), on the production stepping, whose layout is
+  release 1.2's (run R22, `make drc-full-production DRC_FULL_JOBS=8`,
+  alone on the machine, 56 minutes), and on the low-power revision, whose
+  layout is release 1.3's (run R25, `make drc-full-grade150lp
+  DRC_FULL_JOBS=8`, alone, 98.5 minutes): no marker on any of the four.
+  Density is not checked, since the block carries no fill (above), and
+  the SRAM macros are the kit's and are not checked inside.
 - A trim change by a multiple of 4 is not detected by the bank's 2-bit tag,
   so samples from before it can be combined with newer ones. Run R09 bounds
   the error (interface section 6.1), and a reviewed 3-bit format was
@@ -108,8 +112,8 @@ Still open, with their reasons:
   only exact enable compares the macro's port B output, which comes 5.5 ns
   after the clock at the slow corner, and such a gate missed setup by
   0.62 ns in the sign-off command (-0.623 ns; -0.697 ns in the flow's own
-  timer, run R23, attempt 1). Its clock tree and settings are the grade's, since
-  gating alone met the goal; the kit's full DRC deck has not run on it.
+  timer, run R23, attempt 1). Its clock tree and settings are the grade's,
+  since gating alone met the goal.
 - A net that the production ECO splits makes its near loads faster, which
   the ECO's restore rule does not see. The lowest such endpoint lost 165 ps
   and ends at +0.090 ns, 29 ps above the input's worst, and the hold
@@ -140,7 +144,7 @@ and 1.2 (runs R18 and R20).
 | vector bus latency | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
 | throughput | 8 edges per channel-cycle, 4 updates per cycle | 8.000 and 4.000 | same | same | same |
 | size | about 95,000 cells, 12 SRAMs | 96,495 synthesized cells, 12 macros | same netlist plus 241 cells | 96,959 synthesized cells, 12 macros | 90,095 synthesized cells (no hold multiplexers on 2,944 gated flops), 12 macros |
-| DRC, LVS | clean | clean (kit's full deck, extra rules too) | clean (kit's full deck, extra rules too, run R22) | clean (kit's full deck, extra rules too) | clean (kit's main rules) |
+| DRC, LVS | clean | clean (kit's full deck, extra rules too) | clean (kit's full deck, extra rules too, run R22) | clean (kit's full deck, extra rules too) | clean (kit's full deck, extra rules too, run R25) |
 | equivalence | to the RTL | checker: full proof; sign-off `rtl`: all but 75 of 62,171 points proved | checker: full proof; sign-off `rtl`: all but 75 of 62,171 points proved | checker: full proof; sign-off `rtl`: all but 72 of 62,171 points proved | checker: full proof against the patched RTL; sign-off `rtl`: all but 75 of 62,171 points proved |
 | power (workload) | low-power grade at most 115.5 mW; others none | 115.47 mW | 115.46 mW | 130.61 mW | 109.64 mW, goal at most 115.5 mW |
 
