@@ -190,3 +190,38 @@ separation from the released grade and the test enable of the new gates.
                       the two rules capture differently in every gated                                                        R23, R24)
                       register.
    =====  ==========  ==================================================  ==================================================  ===========================================
+
+
+6. Release 1.3 follow-up review
+===============================
+
+Release 1.3 was rebuilt from a clean clone with an empty build folder and
+signed off again, and the hand-off was read as a chip team receives it.
+The findings concern the one layout that the kit's full deck had not
+checked, the README as it renders, figures given without their timer,
+the CI time and the runs that the Liberty arc check read. None needed a
+change to the RTL, a layout input or a locked limit.
+
+.. table:: Release 1.3 follow-up review
+
+   =====  ==========  ==================================================  ==================================================  ===========================================
+   Id     Severity    Failing case                                        Fix                                                 Cover
+   =====  ==========  ==================================================  ==================================================  ===========================================
+   RF-1   medium      The low-power revision ships as its own GDS, yet    Target ``drc-full-grade150lp`` beside the grade's;  run R25: 862 rules, no marker, 98.5
+                      the kit's full deck, extra rules included, had      run alone at eight jobs on the layout that          minutes, DEF sha256 2f176602...24577e0 in
+                      never run on it.                                    rebuilds to release 1.3's DEF byte for byte.        both builds
+   RF-2   low         The README's Documents table had a delimiter row    Row fixed; every Markdown table and local link of   ``make docs-check`` (CI step ``ci-docs``):
+                      of three cells under a header of two, so it did     the README is checked in CI, and the check has a    its test of 8 cases with known faults, and
+                      not render as a table.                              test with known faults.                             the check failing on the unfixed README
+   RF-3   low         The patch header gave the response read data        Each place gives the figure of each timer by name:  ``grade150lp/rtl.patch`` header, README
+                      gate's setup miss as 0.70 ns and the README and     -0.697 ns in the flow's own timer, -0.623 ns in     open items, run R23 section 2
+                      run R23 as 0.62 ns, without saying that the two     the sign-off command.
+                      figures come from different timers.
+   RF-4   low         The README's starting-utilization row gave no       60.94% in the base's core from the revision's own   README targets table, integration notes
+                      figure for the low-power revision.                  floorplan count (64.80% after placement).           section 12 (the build of run R25)
+   RF-5   medium      CI with the low-power step had not been timed, so   Timed from a clean checkout with an empty HOME, as  run R26
+                      it was not known to stay within 35 minutes.         CI runs it.
+   RF-6   medium      ``make liberty-arcs`` for the base, the production  Run once against the sign-off runs of one ``make    run R27
+                      stepping and the grade read release 1.2's sign-off  signoff`` of the current main, on all four
+                      runs, not those of the current main.                revisions.
+   =====  ==========  ==================================================  ==================================================  ===========================================

@@ -49,6 +49,8 @@ standard-cell area without macros (1.063 mm2).
    R24   low-power, release     +0.193 ns    0          +0.086 ns  0               0 router, 0 deck    2.308 mm2
    R25   low-power, full DRC    n/a          n/a        n/a        n/a             0 deck, 862 rules   2.308 mm2
          deck
+   R27   base, whole sign-off   +0.547 ns    0          +0.081 ns  0               0 router, 0 deck    2.334 mm2
+   R27   ECO, whole sign-off    +0.567 ns    0          +0.061 ns  n/a             0 router, 0 deck    2.336 mm2
    ====  =====================  ===========  =========  =========  ==============  ==================  ==========
 
 R07, R09, R17 and R21 are studies and have no row (R21 is the grade's
@@ -59,7 +61,10 @@ and electrical checks (109.94 and 109.64 mW against the goal of 115.5),
 and R23 is its whole sign-off at commit aecb7c8, which failed only the
 record check until a ``--record`` run wrote its row. R24 is the release
 run of all four at commit 91ec330 (release 1.3). R25 is the kit's full
-DRC deck on the low-power revision alone, on release 1.3's layout. R14 is the base layout
+DRC deck on the low-power revision alone, on release 1.3's layout. R26 is
+CI's test command timed from a clean checkout (no row), and R27 one
+``make signoff`` of main at commit 407044b, whose runs the Liberty arc
+check read. R14 is the base layout
 timed by sign-off at the grade's 6.667 ns. R15 is the grade at 6.667 ns
 with 60 ps of hold uncertainty. R16a and R16b are the production ECO
 without loss of hold margin, on the base of R12 and on the base rebuilt

@@ -60,7 +60,10 @@ the release commit).
   revisions' layouts.
 - `make liberty-arcs` compares every port of each model with its worst
   slack in the sign-off run's own timing and runs to the end on all four
-  revisions (integration notes, section 8).
+  revisions (integration notes, section 8). On the runs of one `make
+  signoff` of commit 407044b (run R27) it ran for the base and the
+  production stepping; the grade's and the low-power revision's checks
+  read their runs of R20 and R23, of the same layouts.
 
 `signoff/pending` is empty. RTL freeze starts from commit 4159658.
 
@@ -165,7 +168,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the reference model's checks, the sign-off command's lock, design,
+It runs the README's Markdown table and link check, the reference model's checks, the sign-off command's lock, design,
 bench, coverage and mutation checks, the flow at full size through routing,
 the layout checks, the early sign-off check of the placed layout, the
 floorplan and scan check, the equivalence proof of the last netlist, the
@@ -173,11 +176,13 @@ production ECO with its change report, the report's own test, its router
 markers and slack and its netlist's equivalence proof, the density
 script's test, the tests of the hand-off comparison and of the Liberty
 arc check, the 150 MHz grade's flow through routing with its router
-markers and slack, and the same for the grade's low-power revision. CI
-with the grade's step passed in 1,213 s (20 minutes) on commit 5d03736.
-The low-power step adds its synthesis and layout, which took 3 to 5
-minutes here (run R23), so CI is expected to stay within the 35 minutes
-that allow both grades in it; CI with that step has not been timed yet.
+markers and slack, and the same for the grade's low-power revision. With
+the low-power step, CI's own run of commit eb82d12 passed in 1,712 s
+(28.5 minutes), within the 35 minutes set for CI with both grades. From a
+clean checkout of commit 407044b with an empty HOME, `.ci/run` passed all
+14 steps in 3,091 s (51.5 minutes) here, but beside a whole sign-off run
+at 8 jobs on the same cores (run R26); a time with the machine free was
+not taken.
 `make signoff` rebuilds the base, the production
 stepping, the grade and its low-power revision and runs the whole sign-off
 and the project's own checks on each (`SIGNOFF_FLAGS=--record` or
@@ -188,7 +193,8 @@ them back endpoint by endpoint against the sign-off runs. Other targets: `make b
 `make equivalence`, `make synth`, `make place`, `make route`, `make final`,
 `make production`, `make grade`, `make grade-profile`, `make clock-report`,
 `make liberty-arcs`, `make metal-density`, `make drc-full`,
-`make drc-full-grade150`, `make lowpower`, `make signoff-lowpower`,
+`make drc-full-grade150`, `make drc-full-grade150lp`, `make docs-check`,
+`make lowpower`, `make signoff-lowpower`,
 `make lowpower-power`, `make lowpower-rtl-equivalence`,
 `make grade-power-profile`, `make liberty-arcs-test`,
 `make eco-hold-table`, `make layout-study`.
