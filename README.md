@@ -117,6 +117,14 @@ Still open, with their reasons:
   0.62 ns in the sign-off command (-0.623 ns; -0.697 ns in the flow's own
   timer, run R23, attempt 1). Its clock tree and settings are the grade's,
   since gating alone met the goal.
+- CI's test command with the low-power step was timed here only beside a
+  whole sign-off run (3,091 s, run R26); CI's own run took 1,712 s. A
+  local time with the machine free is still to be taken.
+- The Liberty arc check on the runs of one `make signoff` of the current
+  main (run R27) has run for the base and the production stepping only;
+  the grade's and the low-power revision's sign-off runs of that
+  `make signoff` had not ended when this was written, and their checks
+  stand on the runs of R20 and R23, of the same layouts.
 - A net that the production ECO splits makes its near loads faster, which
   the ECO's restore rule does not see. The lowest such endpoint lost 165 ps
   and ends at +0.090 ns, 29 ps above the input's worst, and the hold
