@@ -219,9 +219,10 @@ change to the RTL, a layout input or a locked limit.
                       figures come from different timers.
    RF-4   low         The README's starting-utilization row gave no       60.94% in the base's core from the revision's own   README targets table, integration notes
                       figure for the low-power revision.                  floorplan count (64.80% after placement).           section 12 (the build of run R25)
-   RF-5   medium      CI with the low-power step had not been timed, so   Timed from a clean checkout with an empty HOME, as  run R26
-                      it was not known to stay within 35 minutes.         CI runs it.
-   RF-6   medium      ``make liberty-arcs`` for the base, the production  Run once against the sign-off runs of one ``make    run R27
-                      stepping and the grade read release 1.2's sign-off  signoff`` of the current main, on all four
-                      runs, not those of the current main.                revisions.
+   RF-5   medium      CI with the low-power step had not been timed, so   Timed from a clean checkout with an empty HOME, as  run R26: 3,091 s beside a sign-off run;
+                      it was not known to stay within 35 minutes.         CI runs it; the step stays in CI on CI's own time.  CI's own run of eb82d12 1,712 s. A time
+                                                                                                                              with the machine free is open.
+   RF-6   medium      ``make liberty-arcs`` for the base, the production  Run against the sign-off runs of one ``make         run R27: base, production and grade pass
+                      stepping and the grade read release 1.2's sign-off  signoff`` of the current main.                      with R20's figures; the low-power run had
+                      runs, not those of the current main.                                                                    not ended, its check stands on R23 (open)
    =====  ==========  ==================================================  ==================================================  ===========================================

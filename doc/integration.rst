@@ -259,10 +259,9 @@ in one and not in the other, or is missing from one; on all four
 revisions it compared 2,747 ports (the two resets by their delay limit),
 found the two clock ports as clocks in both and 26 ports untimed in both
 (the 24 unread AHB inputs, ``scan_en`` and ``scan_mode``), and passed
-(base and production on the runs of one ``make signoff`` of commit
-407044b, run R27, with the same figures as on the release 1.2 runs of
-R20; the grade on its release 1.2 run of R20, the low-power grade on its
-run of R23). The models hold neither the uncertainty nor the
+(base, production and grade on the runs of one ``make signoff`` of
+commit 407044b, run R27, with the same figures as on the release 1.2 runs
+of R20; the low-power grade on its run of R23). The models hold neither the uncertainty nor the
 port driver, and sign-off adds a 5% derate, so on inputs its figures are
 larger:
 

@@ -51,6 +51,7 @@ standard-cell area without macros (1.063 mm2).
          deck
    R27   base, whole sign-off   +0.547 ns    0          +0.081 ns  0               0 router, 0 deck    2.334 mm2
    R27   ECO, whole sign-off    +0.567 ns    0          +0.061 ns  n/a             0 router, 0 deck    2.336 mm2
+   R27   grade, whole sign-off  +0.242 ns    0          +0.088 ns  0               0 router, 0 deck    2.346 mm2
    ====  =====================  ===========  =========  =========  ==============  ==================  ==========
 
 R07, R09, R17 and R21 are studies and have no row (R21 is the grade's

@@ -47,6 +47,7 @@ Sign-off
 
     SIGNOFF PASS hawkweed_ecs: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS hawkweed_ecs_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS hawkweed_ecs_150: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 .. table:: Figures of the sign-off runs read here (sign-off command)
 
@@ -55,10 +56,12 @@ Sign-off
    ==========  ================  =========  =========  =========  =========  ==========
    base        hawkweed_ecs      +0.547 ns  +0.081 ns  115.47 mW  2.334 mm2  61 minutes
    production  hawkweed_ecs_eco  +0.567 ns  +0.061 ns  115.46 mW  2.336 mm2  74 minutes
+   grade       hawkweed_ecs_150  +0.242 ns  +0.088 ns  130.61 mW  2.346 mm2  65 minutes
    ==========  ================  =========  =========  =========  =========  ==========
 
-The project's own checks passed on both: the four-state reset check, scan
-shift through all 24 chains, the floorplan check (147 of 147), the
+The project's own checks passed on each: the four-state reset check, scan
+shift through all 24 chains, the floorplan check (147 of 147; the grade
+148 of 148), the
 equivalence checker's proof of each routed netlist against the RTL, and
 the router-marker and slack check. The figures equal release 1.3's (run
 R24). The runs took longer than R24's 34 minutes a revision, since CI
@@ -70,22 +73,27 @@ Liberty arcs
 
 .. table:: Liberty minus sign-off per interface, slow corner, lowest / highest over its ports, ns
 
-   ==================  =====  ===============  ===============
-   Interface           Ports  Base             Production
-   ==================  =====  ===============  ===============
-   ``ch_ctx*`` in      64     -0.465 / -0.369  -0.451 / -0.359
-   ``ch_edge_*`` in    1792   -0.470 / -0.281  -0.456 / -0.266
-   ``vec_in`` in       320    -0.441 / -0.369  -0.439 / -0.368
-   ``ahb_*`` in        39     -0.613 / -0.581  -0.613 / -0.582
-   ``scan_in`` in      24     -0.606 / -0.252  -0.606 / -0.248
-   ``ch_trim_*`` out   128    -0.103 / +0.039  -0.094 / +0.024
-   ``vec_out`` out     320    -0.079 / +0.002  -0.080 / +0.001
-   ``ahb_*`` out       34     -0.137 / -0.012  -0.134 / -0.012
-   ``scan_out`` out    24     -0.186 / +0.004  -0.178 / +0.003
-   ==================  =====  ===============  ===============
+   ==================  =====  ===============  ===============  ===============
+   Interface           Ports  Base             Production  Grade
+   ==================  =====  ===============  ===============  ===============
+   ``ch_ctx*`` in      64     -0.465 / -0.369  -0.451 / -0.359  -0.410 / -0.301
+   ``ch_edge_*`` in    1792   -0.470 / -0.281  -0.456 / -0.266  -0.411 / -0.305
+   ``vec_in`` in       320    -0.441 / -0.369  -0.439 / -0.368  -0.408 / -0.346
+   ``ahb_*`` in        39     -0.613 / -0.581  -0.613 / -0.582  -0.536 / -0.504
+   ``scan_in`` in      24     -0.606 / -0.252  -0.606 / -0.248  -0.534 / -0.220
+   ``ch_trim_*`` out   128    -0.103 / +0.039  -0.094 / +0.024  -0.139 / -0.022
+   ``vec_out`` out     320    -0.079 / +0.002  -0.080 / +0.001  -0.098 / -0.022
+   ``ahb_*`` out       34     -0.137 / -0.012  -0.134 / -0.012  -0.173 / -0.100
+   ``scan_out`` out    24     -0.186 / +0.004  -0.178 / +0.003  -0.151 / +0.011
+   ==================  =====  ===============  ===============  ===============
 
-Each ran to the end and passed: ``liberty_arcs: 2747 ports compared, 2
-clocks, 26 untimed in both`` (the resets compared by their delay limit).
-The figures equal those of the release 1.2 runs (integration notes,
-section 8), as the layouts and the sign-off figures do. Each check took
-about 21 minutes beside a sign-off run.
+Each of the three ran to the end and passed: ``liberty_arcs: 2747 ports
+compared, 2 clocks, 26 untimed in both`` (the resets compared by their
+delay limit). The figures equal those of the release 1.2 runs
+(integration notes, section 8), as the layouts and the sign-off figures
+do. Each check took 20 to 21 minutes beside a sign-off run.
+
+The low-power revision's sign-off of this ``make signoff`` began at 06:43
+UTC and had not ended when these records were written (its sign-off runs
+took 61 to 74 minutes here), so its arc check did not read an R27 run; it
+stands on the revision's run of R23, of the same layout.

@@ -61,9 +61,9 @@ the release commit).
 - `make liberty-arcs` compares every port of each model with its worst
   slack in the sign-off run's own timing and runs to the end on all four
   revisions (integration notes, section 8). On the runs of one `make
-  signoff` of commit 407044b (run R27) it ran for the base and the
-  production stepping; the grade's and the low-power revision's checks
-  read their runs of R20 and R23, of the same layouts.
+  signoff` of commit 407044b (run R27) it ran for the base, the
+  production stepping and the grade; the low-power revision's check reads
+  its run of R23, of the same layout.
 
 `signoff/pending` is empty. RTL freeze starts from commit 4159658.
 
@@ -121,10 +121,10 @@ Still open, with their reasons:
   whole sign-off run (3,091 s, run R26); CI's own run took 1,712 s. A
   local time with the machine free is still to be taken.
 - The Liberty arc check on the runs of one `make signoff` of the current
-  main (run R27) has run for the base and the production stepping only;
-  the grade's and the low-power revision's sign-off runs of that
-  `make signoff` had not ended when this was written, and their checks
-  stand on the runs of R20 and R23, of the same layouts.
+  main (run R27) has run for the base, the production stepping and the
+  grade; that run's low-power sign-off had not ended when this was
+  written, and the revision's check stands on its run of R23, of the
+  same layout.
 - A net that the production ECO splits makes its near loads faster, which
   the ECO's restore rule does not see. The lowest such endpoint lost 165 ps
   and ends at +0.090 ns, 29 ps above the input's worst, and the hold
