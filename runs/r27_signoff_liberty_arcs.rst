@@ -74,7 +74,7 @@ Liberty arcs
 .. table:: Liberty minus sign-off per interface, slow corner, lowest / highest over its ports, ns
 
    ==================  =====  ===============  ===============  ===============
-   Interface           Ports  Base             Production  Grade
+   Interface           Ports  Base             Production       Grade
    ==================  =====  ===============  ===============  ===============
    ``ch_ctx*`` in      64     -0.465 / -0.369  -0.451 / -0.359  -0.410 / -0.301
    ``ch_edge_*`` in    1792   -0.470 / -0.281  -0.456 / -0.266  -0.411 / -0.305
