@@ -10,24 +10,40 @@ CI_DIR         := $(BUILD)/ci
 # ---------------------------------------------------------------------------
 
 # Each step runs whatever failed before it, and the summary line counts them.
-CI_STEPS := docs model function flow routed layout early floorplan equivalence production density handoff grade lowpower
+# Each step's line gives its result and its wall time. The two speed-grade
+# revisions' flows (ci-grade, ci-lowpower) stay out of CI: with them CI
+# took 3,003 s from a clean checkout with the machine to itself (run R28),
+# over the 35 minutes that allow them in it. `make ci-grades` runs them
+# with the same summary, and `make signoff` runs both flows and the same
+# router-marker and slack checks.
+CI_STEPS        := docs model function flow routed layout early floorplan equivalence production density handoff
+CI_GRADE_STEPS  := grade lowpower
 
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci ci-grades $(addprefix ci-,$(CI_STEPS) $(CI_GRADE_STEPS))
+
+# $(1): steps, $(2): result folder
+define ci_steps
+@mkdir -p $(2); rm -f $(2)/*.result; \
+for step in $(1); do \
+  echo "=== ci-$$step"; start=$$(date +%s); \
+  if $(MAKE) --no-print-directory ci-$$step; then \
+    echo pass > $(2)/$$step.result; \
+  else \
+    echo fail > $(2)/$$step.result; echo "ci-$$step FAILED"; \
+  fi; \
+  echo "=== ci-$$step: $$(cat $(2)/$$step.result), $$(( $$(date +%s) - start )) s"; \
+done; \
+passed=$$(grep -l pass $(2)/*.result | wc -l); \
+failed=$$(grep -l fail $(2)/*.result | wc -l); \
+echo "$$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ]
+endef
 
 ci:
-	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/*.result; \
-	for step in $(CI_STEPS); do \
-	  echo "=== ci-$$step"; \
-	  if $(MAKE) --no-print-directory ci-$$step; then \
-	    echo pass > $(CI_DIR)/$$step.result; \
-	  else \
-	    echo fail > $(CI_DIR)/$$step.result; echo "ci-$$step FAILED"; \
-	  fi; \
-	done; \
-	passed=$$(grep -l pass $(CI_DIR)/*.result | wc -l); \
-	failed=$$(grep -l fail $(CI_DIR)/*.result | wc -l); \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	$(call ci_steps,$(CI_STEPS),$(CI_DIR))
+
+ci-grades:
+	$(call ci_steps,$(CI_GRADE_STEPS),$(CI_DIR)/grades)
 
 # Markdown tables and local links of the README, and the check's own test
 ci-docs:

@@ -63,7 +63,8 @@ and R23 is its whole sign-off at commit aecb7c8, which failed only the
 record check until a ``--record`` run wrote its row. R24 is the release
 run of all four at commit 91ec330 (release 1.3). R25 is the kit's full
 DRC deck on the low-power revision alone, on release 1.3's layout. R26 is
-CI's test command timed from a clean checkout (no row), and R27 one
+CI's test command timed from a clean checkout (no row), R28 the same
+with the machine to itself (no row), and R27 one
 ``make signoff`` of main at commit 407044b, whose runs the Liberty arc
 check read. R14 is the base layout
 timed by sign-off at the grade's 6.667 ns. R15 is the grade at 6.667 ns
