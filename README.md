@@ -117,9 +117,10 @@ Still open, with their reasons:
   0.62 ns in the sign-off command (-0.623 ns; -0.697 ns in the flow's own
   timer, run R23, attempt 1). Its clock tree and settings are the grade's,
   since gating alone met the goal.
-- CI's test command with the low-power step was timed here only beside a
-  whole sign-off run (3,091 s, run R26); CI's own run took 1,712 s. A
-  local time with the machine free is still to be taken.
+- CI aims at 30 minutes. With the two speed-grade flow steps it took
+  3,003 s with the machine to itself (run R28), so they left CI; without
+  them it is estimated at 2,135 s from R28's step times, of which the
+  sign-off command's routing check of the base takes 872 s.
 - The Liberty arc check on the runs of one `make signoff` of the current
   main (run R27) has run for the base, the production stepping and the
   grade; that run's low-power sign-off had not ended when this was
@@ -182,15 +183,15 @@ the layout checks, the early sign-off check of the placed layout, the
 floorplan and scan check, the equivalence proof of the last netlist, the
 production ECO with its change report, the report's own test, its router
 markers and slack and its netlist's equivalence proof, the density
-script's test, the tests of the hand-off comparison and of the Liberty
-arc check, the 150 MHz grade's flow through routing with its router
-markers and slack, and the same for the grade's low-power revision. With
-the low-power step, CI's own run of commit eb82d12 passed in 1,712 s
-(28.5 minutes), within the 35 minutes set for CI with both grades. From a
-clean checkout of commit 407044b with an empty HOME, `.ci/run` passed all
-14 steps in 3,091 s (51.5 minutes) here, but beside a whole sign-off run
-at 8 jobs on the same cores (run R26); a time with the machine free was
-not taken.
+script's test, and the tests of the hand-off comparison and of the
+Liberty arc check; each step prints its wall time. The 150 MHz grade's
+and its low-power revision's flows are not in CI: with them, CI took
+3,003 s (50 minutes) from a clean checkout of commit 733a87b with an empty
+HOME and the machine to itself (run R28), over the 35 minutes that allow
+them in it. `make ci-grades` runs their flows through routing with their
+router markers and slack, and `make signoff` alone runs them in every
+sign-off. By R28's step times, CI without them takes about 2,135 s
+(35.6 minutes).
 `make signoff` rebuilds the base, the production
 stepping, the grade and its low-power revision and runs the whole sign-off
 and the project's own checks on each (`SIGNOFF_FLAGS=--record` or
@@ -202,6 +203,7 @@ them back endpoint by endpoint against the sign-off runs. Other targets: `make b
 `make production`, `make grade`, `make grade-profile`, `make clock-report`,
 `make liberty-arcs`, `make metal-density`, `make drc-full`,
 `make drc-full-grade150`, `make drc-full-grade150lp`, `make docs-check`,
+`make ci-grades`,
 `make lowpower`, `make signoff-lowpower`,
 `make lowpower-power`, `make lowpower-rtl-equivalence`,
 `make grade-power-profile`, `make liberty-arcs-test`,
