@@ -52,6 +52,9 @@ standard-cell area without macros (1.063 mm2).
    R27   base, whole sign-off   +0.547 ns    0          +0.081 ns  0               0 router, 0 deck    2.334 mm2
    R27   ECO, whole sign-off    +0.567 ns    0          +0.061 ns  n/a             0 router, 0 deck    2.336 mm2
    R27   grade, whole sign-off  +0.242 ns    0          +0.088 ns  0               0 router, 0 deck    2.346 mm2
+   R29   base, whole sign-off   +0.547 ns    0          +0.081 ns  0               0 router, 0 deck    2.334 mm2
+   R29   ECO, whole sign-off    +0.567 ns    0          +0.061 ns  n/a             0 router, 0 deck    2.336 mm2
+   R29   grade, whole sign-off  +0.242 ns    0          +0.088 ns  0               0 router, 0 deck    2.346 mm2
    ====  =====================  ===========  =========  =========  ==============  ==================  ==========
 
 R07, R09, R17 and R21 are studies and have no row (R21 is the grade's
@@ -66,7 +69,8 @@ DRC deck on the low-power revision alone, on release 1.3's layout. R26 is
 CI's test command timed from a clean checkout (no row), R28 the same
 with the machine to itself (no row), and R27 one
 ``make signoff`` of main at commit 407044b, whose runs the Liberty arc
-check read. R14 is the base layout
+check read, and R29 one ``make signoff`` of main at commit 733a87b, whose
+four runs the Liberty arc check read. R14 is the base layout
 timed by sign-off at the grade's 6.667 ns. R15 is the grade at 6.667 ns
 with 60 ps of hold uncertainty. R16a and R16b are the production ECO
 without loss of hold margin, on the base of R12 and on the base rebuilt
