@@ -219,10 +219,16 @@ change to the RTL, a layout input or a locked limit.
                       figures come from different timers.
    RF-4   low         The README's starting-utilization row gave no       60.94% in the base's core from the revision's own   README targets table, integration notes
                       figure for the low-power revision.                  floorplan count (64.80% after placement).           section 12 (the build of run R25)
-   RF-5   medium      CI with the low-power step had not been timed, so   Timed from a clean checkout with an empty HOME, as  run R26: 3,091 s beside a sign-off run;
-                      it was not known to stay within 35 minutes.         CI runs it; the step stays in CI on CI's own time.  CI's own run of eb82d12 1,712 s. A time
-                                                                                                                              with the machine free is open.
+   RF-5   medium      CI with the low-power step had not been timed, so   Timed from a clean checkout with an empty HOME and  run R28: 3,003 s at 733a87b (CI's own run
+                      it was not known to stay within 35 minutes.         the machine to itself: over 35 minutes, so the      3,138 s); without the two steps about 2,135
+                                                                          low-power step, and by the same rule the grade's    s by its step times, not yet timed (open).
+                                                                          step, left CI; make ci-grades runs both, make       R26 ran beside a sign-off run.
+                                                                          signoff runs their flows and checks, and each CI
+                                                                          step prints its time.
    RF-6   medium      ``make liberty-arcs`` for the base, the production  Run against the sign-off runs of one ``make         run R27: base, production and grade pass
                       stepping and the grade read release 1.2's sign-off  signoff`` of the current main.                      with R20's figures; the low-power run had
                       runs, not those of the current main.                                                                    not ended, its check stands on R23 (open)
+   RF-7   low         CI without the two speed-grade steps still takes    None yet: its largest step is the sign-off          run R28 step times; open in the README
+                      about 36 minutes, over the 30 minutes that CI aims  command's routing check of the base (872 s), which
+                      at.                                                 CI must run.
    =====  ==========  ==================================================  ==================================================  ===========================================
