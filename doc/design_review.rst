@@ -225,9 +225,10 @@ change to the RTL, a layout input or a locked limit.
                                                                           step, left CI; make ci-grades runs both, make       R26 ran beside a sign-off run.
                                                                           signoff runs their flows and checks, and each CI
                                                                           step prints its time.
-   RF-6   medium      ``make liberty-arcs`` for the base, the production  Run against the sign-off runs of one ``make         run R27: base, production and grade pass
-                      stepping and the grade read release 1.2's sign-off  signoff`` of the current main.                      with R20's figures; the low-power run had
-                      runs, not those of the current main.                                                                    not ended, its check stands on R23 (open)
+   RF-6   medium      ``make liberty-arcs`` for the base, the production  Run against the sign-off runs of one ``make         run R29: all four SIGNOFF PASS, and the arc
+                      stepping and the grade read release 1.2's sign-off  signoff`` of the current main, to the end on all    check passed on each of their runs (2,747
+                      runs, not those of the current main.                four revisions.                                     ports, 2 clocks, 26 untimed in both). R27
+                                                                                                                              read three.
    RF-7   low         CI without the two speed-grade steps still takes    None yet: its largest step is the sign-off          run R28 step times; open in the README
                       about 36 minutes, over the 30 minutes that CI aims  command's routing check of the base (872 s), which
                       at.                                                 CI must run.

@@ -97,7 +97,8 @@ their clock. The written constraints name one register clock pin per clock
 as the reference. The table below gives each interface's budget and the
 worst setup slack at the slow corner in mode func (R20; the low-power
 revision from its sign-off run of R23, timed again port by port by
-``flow/port_slack.tcl``).
+``flow/port_slack.tcl``; the runs of R29 give the same figures for all
+four, as their Liberty arc checks below show).
 
 .. table:: Port budgets
 
@@ -259,9 +260,10 @@ in one and not in the other, or is missing from one; on all four
 revisions it compared 2,747 ports (the two resets by their delay limit),
 found the two clock ports as clocks in both and 26 ports untimed in both
 (the 24 unread AHB inputs, ``scan_en`` and ``scan_mode``), and passed
-(base, production and grade on the runs of one ``make signoff`` of
-commit 407044b, run R27, with the same figures as on the release 1.2 runs
-of R20; the low-power grade on its run of R23). The models hold neither the uncertainty nor the
+(all four on the runs of one ``make signoff`` of commit 733a87b, run
+R29: the base's, the production stepping's and the grade's tables equal
+to those of R27 byte for byte, and so to the release 1.2 runs of R20, and
+the low-power grade's figures equal to those of its run of R23). The models hold neither the uncertainty nor the
 port driver, and sign-off adds a 5% derate, so on inputs its figures are
 larger:
 

@@ -55,6 +55,8 @@ standard-cell area without macros (1.063 mm2).
    R29   base, whole sign-off   +0.547 ns    0          +0.081 ns  0               0 router, 0 deck    2.334 mm2
    R29   ECO, whole sign-off    +0.567 ns    0          +0.061 ns  n/a             0 router, 0 deck    2.336 mm2
    R29   grade, whole sign-off  +0.242 ns    0          +0.088 ns  0               0 router, 0 deck    2.346 mm2
+   R29   low-power, whole       +0.193 ns    0          +0.086 ns  0               0 router, 0 deck    2.308 mm2
+         sign-off
    ====  =====================  ===========  =========  =========  ==============  ==================  ==========
 
 R07, R09, R17 and R21 are studies and have no row (R21 is the grade's

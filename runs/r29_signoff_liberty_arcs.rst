@@ -50,6 +50,8 @@ Sign-off
     SIGNOFF PASS hawkweed_ecs: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS hawkweed_ecs_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
     SIGNOFF PASS hawkweed_ecs_150: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS hawkweed_ecs_150lp: 30 passed; not applicable: lock, rebuilt, levels, faults
+    signoff: all four PASS
 
 .. table:: Figures of the sign-off runs read here (sign-off command)
 
@@ -59,14 +61,16 @@ Sign-off
    base        hawkweed_ecs        +0.547 ns  +0.081 ns  115.47 mW  2.334 mm2  62 minutes
    production  hawkweed_ecs_eco    +0.567 ns  +0.061 ns  115.46 mW  2.336 mm2  62 minutes
    grade       hawkweed_ecs_150    +0.242 ns  +0.088 ns  130.61 mW  2.346 mm2  69 minutes
+   low-power   hawkweed_ecs_150lp  +0.193 ns  +0.086 ns  109.64 mW  2.308 mm2  50 minutes
    ==========  ==================  =========  =========  =========  =========  ==========
 
 The run time of each revision counts from the end of the one before, its
 own checks included. The project's own checks passed on each: the
 four-state reset check, scan shift through all 24 chains, the floorplan
-check (147 of 147; the grade 148 of 148), the
+check (147 of 147; the grade and the low-power revision 148 of 148), the
 equivalence checker's proof of each routed netlist against its RTL, the
-router-marker and slack check. The figures equal
+router-marker and slack check, and for the low-power revision the proofs
+of its two patched units against the released ones. The figures equal
 release 1.3's (run R24). Each revision's sign-off took 62 to 69 minutes,
 against R24's 34 a revision, with the views (base) or an arc check
 (the others) beside it; the sign-off command's own check times (its
@@ -84,6 +88,7 @@ Liberty arcs
    base        hawkweed_ecs        1,017 s      pass; table equal to R27's byte for byte
    production  hawkweed_ecs_eco    1,264 s      pass; table equal to R27's byte for byte
    grade       hawkweed_ecs_150    1,085 s      pass; table equal to R27's byte for byte
+   low-power   hawkweed_ecs_150lp  1,051 s      pass; figures equal to those of its R23 run
    ==========  ==================  ===========  ====================================================
 
 Each ended with ``liberty_arcs: 2747 ports compared, 2 clocks, 26
@@ -91,8 +96,25 @@ untimed in both`` (the resets compared by their delay limit). Since the
 layouts and the sign-off figures are those of R27, the three tables of
 the base, the production stepping and the grade are those of R27 (and of
 R20's release 1.2 runs) and are not repeated here (integration notes,
-section 8).
+section 8). The low-power revision's, read from its run here:
 
-The low-power revision's sign-off of this ``make signoff`` began at 12:26
-UTC and was still running when this record was written; its arc check
-follows it.
+.. table:: Liberty minus sign-off per interface, low-power revision, slow corner, lowest / highest over its ports, ns
+
+   ==================  =====  ===============
+   Interface           Ports  Low-power
+   ==================  =====  ===============
+   ``ch_ctx*`` in      64     -0.416 / -0.324
+   ``ch_edge_*`` in    1792   -0.399 / -0.286
+   ``vec_in`` in       320    -0.436 / -0.357
+   ``ahb_*`` in        39     -0.467 / -0.436
+   ``scan_in`` in      24     -0.459 / -0.326
+   ``ch_trim_*`` out   128    -0.114 / -0.032
+   ``vec_out`` out     320    -0.099 / +0.005
+   ``ahb_*`` out       34     -0.285 / -0.196
+   ``scan_out`` out    24     -0.242 / -0.019
+   ==================  =====  ===============
+
+These equal the low-power column of the integration notes, section 8,
+from the revision's run of R23. The low-power sign-off began at 12:26
+UTC and ended at 13:15, with the grade's arc check beside it for 18
+minutes; its arc check ran alone, 13:16 to 13:33.

@@ -60,10 +60,10 @@ the release commit).
   revisions' layouts.
 - `make liberty-arcs` compares every port of each model with its worst
   slack in the sign-off run's own timing and runs to the end on all four
-  revisions (integration notes, section 8). On the runs of one `make
-  signoff` of commit 407044b (run R27) it ran for the base, the
-  production stepping and the grade; the low-power revision's check reads
-  its run of R23, of the same layout.
+  revisions (integration notes, section 8). On the four runs of one
+  `make signoff` of commit 733a87b (run R29: SIGNOFF PASS for all four,
+  with release 1.3's figures) it ran to the end on every revision, with
+  the figures of the earlier runs.
 
 `signoff/pending` is empty. RTL freeze starts from commit 4159658.
 
@@ -121,11 +121,6 @@ Still open, with their reasons:
   3,003 s with the machine to itself (run R28), so they left CI; without
   them it is estimated at 2,135 s from R28's step times, of which the
   sign-off command's routing check of the base takes 872 s.
-- The Liberty arc check on the runs of one `make signoff` of the current
-  main (run R27) has run for the base, the production stepping and the
-  grade; that run's low-power sign-off had not ended when this was
-  written, and the revision's check stands on its run of R23, of the
-  same layout.
 - A net that the production ECO splits makes its near loads faster, which
   the ECO's restore rule does not see. The lowest such endpoint lost 165 ps
   and ends at +0.090 ns, 29 ps above the input's worst, and the hold
