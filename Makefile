@@ -272,6 +272,11 @@ layout-study: $(GROUTE_DB) $(FINAL_DEF) flow/study_groute.tcl flow/study_images.
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) GCELLS=$(STUDY_DIR)/gcells.txt IMAGE_DIR=$(STUDY_DIR)/images \
 	    $(OPENROAD) -gui -no_splash flow/study_images.tcl > $(STUDY_DIR)/images.log 2>&1
 
+# Replay cases of the testbench, written by the reference model
+.PHONY: cases
+cases:
+	$(PYTHON) model/gen_cases.py
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(GROUTE_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR)
 

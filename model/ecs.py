@@ -303,12 +303,17 @@ class MergeQueue:
         dropped = 0
         if record is not None:
             ctx, trim, number, total = record
+            # Only the youngest entry of the record's ctx may take it, and
+            # only if its A equals the record's.
             youngest = None
             for index in range(held - 1, -1, -1):
                 entry = self.entries[index]
-                if entry[0] == ctx and entry[1] == trim:
+                if entry[0] == ctx:
                     youngest = index
                     break
+            if youngest is not None and self.entries[youngest][1] != trim:
+                events["queue.other_trim"] += 1
+                youngest = None
 
             meets_pop = youngest == 0 and popping
             fits = youngest is not None and self.entries[youngest][2] + number <= MERGE_LIMIT

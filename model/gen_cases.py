@@ -9,7 +9,7 @@ import random
 import sys
 from collections import Counter
 
-from caseio import pack_inputs, pack_outputs
+from caseio import pack_inputs, pack_outputs, unpack_inputs
 from ecs import (ACCEPT, BANKS, CHANNELS, CTRL, CTRL_RESET, DROP_FALL, DROP_RISE, EDGE_DELAY,
                  FALL, GAIN, ID, LANES, MERGE_LIMIT, OFFSET, OKAY, QUEUE_DEPTH, REJECT, RISE,
                  STATUS, THRESH, UPDATES, Core, Inputs, MergeQueue, bank_address,
@@ -528,6 +528,153 @@ def case_queue_slots():
     return case
 
 
+class OrderQueue(MergeQueue):
+    """Merge queue that also counts records which meet an older entry of
+    their ctx and A, with room for them, behind which lies a younger entry of
+    their ctx with another A."""
+
+    def update(self, record, popping, events):
+        if record is not None:
+            ctx, trim, number, _ = record
+            same_ctx = [index for index, entry in enumerate(self.entries) if entry[0] == ctx]
+            if same_ctx and self.entries[same_ctx[-1]][1] != trim:
+                if any(self.entries[index][1] == trim and not (index == 0 and popping)
+                       and self.entries[index][2] + number <= MERGE_LIMIT for index in same_ctx):
+                    events["queue.older_same_trim"] += 1
+        return super().update(record, popping, events)
+
+
+class PairMergeQueue(MergeQueue):
+    """Merge queue that merges a record into the youngest entry of equal ctx
+    and A, wherever that entry lies."""
+
+    def update(self, record, popping, events):
+        dropped = 0
+        if record is not None:
+            ctx, trim, number, total = record
+            same = [index for index, entry in enumerate(self.entries) if entry[:2] == [ctx, trim]]
+            target = same[-1] if same else None
+            if (target is not None and not (target == 0 and popping)
+                    and self.entries[target][2] + number <= MERGE_LIMIT):
+                self.entries[target][2] += number
+                self.entries[target][3] += total
+            elif len(self.entries) < QUEUE_DEPTH:
+                self.entries.append([ctx, trim, number, total])
+            else:
+                dropped = number
+        if popping:
+            self.entries.pop(0)
+        return dropped
+
+
+def replay_reads(case, queue_type):
+    """Final reads of a case replayed on a core with queues of this type."""
+    core = Core()
+    core.power_on()
+    core.queues = [queue_type() for _ in core.queues]
+    for address, data in case.writes:
+        assert core.write(address, data) == OKAY, "cfg write %04X" % address
+    for _ in range(IDLE_BEFORE):
+        core.step(Inputs())
+    for line in case.lines_in:
+        core.step(unpack_inputs(line))
+    for _ in range(IDLE_AFTER):
+        core.step(Inputs())
+    return [(address, core.read(address)) for address, _ in case.reads]
+
+
+ORDER_CTX = 0x3C
+
+
+def case_order():
+    X = ORDER_CTX
+
+    # rise trim 100 on word X of channel 0
+    case = CaseBuilder("order", [(grid_address(0, X), 0x8064)], seed=20)
+    case.core.queues = [OrderQueue() for _ in case.core.queues]
+    rng = case.rng
+    fresh = iter(range(0x80, 0x100))
+
+    # Channel 0 plan, (ctx, rise residuals) per cycle
+    plan = []
+
+    # fresh contexts, the last five ahead of E0 in the rise queue
+    for index in range(24):
+        plan.append((next(fresh), [0] if index >= 19 else []))
+
+    # E0 {X, 100, 63, -63} triggers 101
+    plan += [(X, [-1] * count) for count in (8, 8, 8, 8, 8, 8, 8, 7)]
+
+    # F {X, 100, 62, 0} triggers 100 again
+    # Five fresh entries behind F keep E1 queued for 24 cycles after F is
+    # popped, long enough for the record measured under the new 100.
+    plan.append((X, [0] * 8))
+    plan += [(next(fresh), [0]) for _ in range(5)]
+    plan += [(X, [0] * count) for count in (8, 8, 8, 8, 8, 8, 6)]
+
+    # E1 {X, 100, 2} behind the full F
+    plan.append((X, "E1"))
+
+    # E2 {X, 101, 3}, then the record {X, 100, 1}
+    # Their edges depend on the trim applied to the bundle, so they are
+    # chosen when the bundle is sent.
+    plan += [(X, "late")] * 30
+
+    sent = {}
+    for cycle in range(len(plan) + EDGE_DELAY):
+        ctx = [0] * CHANNELS
+        if cycle < len(plan):
+            ctx[0] = plan[cycle][0]
+            ctx[1] = 0x40 + cycle
+        edges = []
+        if EDGE_DELAY <= cycle < len(plan) + EDGE_DELAY:
+            paired, rise, _ = case.paired(0)
+            wanted, residuals = plan[cycle - EDGE_DELAY]
+            assert paired == wanted
+            if residuals == "E1":
+                assert rise == 100, "order: E1 measured under %d" % rise
+                residuals = [2, -3]
+            elif residuals == "late":
+                residuals = []
+                if rise == 101 and "E2" not in sent:
+                    residuals = [1, 1, 1]
+                    sent["E2"] = cycle
+                elif rise == 100 and "E2" in sent and "record" not in sent:
+                    residuals = [5]
+                    sent["record"] = cycle
+            edges += [(0, lane, RISE, residual) for lane, residual in enumerate(residuals)]
+            if len(residuals) < LANES:
+                edges.append((0, LANES - 1, FALL, 0))
+
+            # Channel 1 and the fall queue of channel 0 keep bank 0 busy, so
+            # the rise queue of channel 0 is popped every fourth cycle.
+            edges += [(1, 0, RISE, rng.randint(-3, 3)), (1, 1, FALL, rng.randint(-3, 3))]
+        case.cycle(ctx, edges)
+    assert set(sent) == {"E2", "record"}, "order: sent %s" % sorted(sent)
+
+    # final reads of word X and the counters of bank 0 and channels 0 and 1
+    case.contexts = [{X}] + [set() for _ in range(CHANNELS - 1)]
+    counters = [commits_address(0), discard_address(0), channel_address(0, UPDATES)]
+    counters += [channel_address(channel, offset) for channel in (0, 1)
+                 for offset in (DROP_RISE, DROP_FALL)]
+    case.finish(memory_only=True, extra=counters)
+    require(case, case.events(), {"queue.other_trim": 2, "queue.older_same_trim": 1,
+                                  "queue.limit": 1, "bank.discard": 2})
+
+    # The bank keeps the record's sample (tag 0, n 1, S 5), and DISCARD0
+    # counts the 2 of E1 and the 3 of E2. Merged into E1, the record would
+    # leave the samples of E2 (tag 1, n 3, S 3) and a DISCARD0 of 3.
+    word = bank_address(0, X)
+    reads = dict(case.reads)
+    assert reads[word] & 0xFFFF == 0x0805, "order: bank word %08X" % reads[word]
+    assert reads[discard_address(0)] == 5, "order: DISCARD0 %d" % reads[discard_address(0)]
+    assert replay_reads(case, MergeQueue) == case.reads, "order: replay differs"
+    other = dict(replay_reads(case, PairMergeQueue))
+    assert other[word] & 0xFFFF == 0x5803, "order: pair merge, bank word %08X" % other[word]
+    assert other[discard_address(0)] == 3, "order: pair merge, DISCARD0 %d" % other[discard_address(0)]
+    return case
+
+
 # ===========================================================================
 # bank forwarding and the tag rule
 # ===========================================================================
@@ -774,6 +921,7 @@ CASES = {
     "grid": case_grid,
     "queue": case_queue,
     "queue_slots": case_queue_slots,
+    "order": case_order,
     "bank": case_bank,
     "sat": case_sat,
     "sat_lanes": case_sat_lanes,
