@@ -27,8 +27,9 @@ module ecs_merge_queue (
 );
 
   // Entries sit in a ring and never move. The youngest flag marks, for each
-  // (ctx, A) pair, the entry that arrived last, which is the only one a
-  // record may merge into.
+  // ctx, the entry that arrived last. A record may merge only into that
+  // entry, and only if its A equals the record's, so a record never joins
+  // an entry ahead of a younger entry of its ctx.
 
   // ---------------------------------------------------------------------------
   // Ring state
@@ -52,7 +53,7 @@ module ecs_merge_queue (
   logic        arrive;
   logic        removing;
   logic [7:0]  popping;
-  logic [7:0]  same_key;
+  logic [7:0]  same_ctx;
   logic [7:0]  fits;
   logic [7:0]  merge_into;
   logic        merge;
@@ -65,9 +66,10 @@ module ecs_merge_queue (
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       popping[i]    = removing && head == 3'(i);
-      same_key[i]   = valid[i] && entry_ctx[i] == rec_ctx && entry_trim[i] == rec_trim;
+      same_ctx[i]   = valid[i] && entry_ctx[i] == rec_ctx;
       fits[i]       = 7'(entry_count[i]) + 7'(rec_count) <= 7'd63;
-      merge_into[i] = arrive && same_key[i] && youngest[i] && !popping[i] && fits[i];
+      merge_into[i] = arrive && same_ctx[i] && youngest[i] && entry_trim[i] == rec_trim
+                      && !popping[i] && fits[i];
     end
   end
 
@@ -155,7 +157,7 @@ module ecs_merge_queue (
           if (popping[i]) begin
             valid[i] <= 1'b0;
           end
-          if (append && same_key[i]) begin
+          if (append && same_ctx[i]) begin
             youngest[i] <= 1'b0;
           end
         end
