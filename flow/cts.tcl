@@ -44,7 +44,10 @@ set_propagated_clock [all_clocks]
 # are then clocked that much later, while a bank branch can still tap the
 # root net, so the banks can be clocked further ahead of the registers.
 set root_buffer [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
-set root_net    [[$root_buffer findITerm X] getNet]
+set root_output [lsearch -inline -all [lmap iterm [$root_buffer getITerms] {
+    expr {[$iterm isOutputSignal] ? $iterm : ""}
+}] ?*]
+set root_net    [[lindex $root_output 0] getNet]
 set root_loads  [lmap iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set iterm

@@ -47,15 +47,46 @@ module ecs_ahb_slave (
   logic   ready;
   logic   accept;
   logic   refuse;
+  logic   live;
+  logic   held_start;
+  logic   reset_start;
+  logic   reset_start_q;
 
   // ---------------------------------------------------------------------------
   // Transfer start
   // ---------------------------------------------------------------------------
 
   assign start  = hsel && hready && htrans[1];
-  assign ready  = (state == IDLE) || (state == ERROR_SECOND) || ((state == ANSWER) && !resp_error);
+  assign ready  = ((state == IDLE) && !held_start) || (state == ERROR_SECOND) || ((state == ANSWER) && !resp_error);
   assign accept = ready && start;
   assign refuse = !core_run || (hsize != 3'b010) || (haddr[1:0] != 2'b00);
+
+  // ---------------------------------------------------------------------------
+  // Transfers met in the reset's release
+  // ---------------------------------------------------------------------------
+
+  // The bus leaves reset at the fab_clk edge after fab_rst_n rises, two edges
+  // before rst_n, so an address phase can end at either of those edges while
+  // this slave is still held. The two registers below have no reset: they
+  // record a transfer start at each edge before the first one out of reset,
+  // and after the release they hold exactly the starts of those two edges.
+  // In the first cycle out of reset such a transfer gets the first cycle of
+  // an ERROR. The reset level itself stays out of their logic, so that it
+  // keeps a single driver for its tree.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live <= 1'b0;
+    end else begin
+      live <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reset_start   <= !live && start;
+    reset_start_q <= reset_start;
+  end
+
+  assign held_start = rst_n && !live && (reset_start || reset_start_q);
 
   // ---------------------------------------------------------------------------
   // State machine
@@ -66,7 +97,9 @@ module ecs_ahb_slave (
     case (state)
       IDLE,
       ERROR_SECOND: begin
-        if (!accept) begin
+        if (held_start) begin
+          state_next = ERROR_SECOND;
+        end else if (!accept) begin
           state_next = IDLE;
         end else if (refuse) begin
           state_next = ERROR_FIRST;
@@ -136,7 +169,7 @@ module ecs_ahb_slave (
 
   // Ready stays low while the fabric reset or its synchronizer holds
   assign hreadyout = rst_n && ready;
-  assign hresp     = (state == ERROR_FIRST) || (state == ERROR_SECOND) || ((state == ANSWER) && resp_error);
+  assign hresp     = held_start || (state == ERROR_FIRST) || (state == ERROR_SECOND) || ((state == ANSWER) && resp_error);
   assign hrdata    = resp_rdata;
 
 endmodule
