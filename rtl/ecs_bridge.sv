@@ -29,12 +29,13 @@ module ecs_bridge (
   input  logic [31:0] resp_rdata
 );
 
-  // The core half accepts no request until the fabric has seen the core
-  // reset, cleared its request toggle and the core has synchronized that:
-  // at most 4 fabric and 4 core periods (111 ns) after the reset asserts,
-  // while the stretch below keeps the core half clear for at least 17 core
-  // periods (131 ns).
-  localparam int STRETCH = 16;
+  // After a core reset asserts, the stale request toggle is 0 at req_sync's
+  // output at the latest after two crossing delays D (each bounded at one
+  // core period by the constraints), 4 fabric and 4 core periods:
+  // 2D + 4Tf + 4Tc = 6Tc + 4Tf, 126.2 ns at 130 MHz and 120.0 ns at 150 MHz.
+  // The stretch keeps the core half clear for at least STRETCH + 1 core
+  // periods after the assertion: 192.3 ns and 166.7 ns.
+  localparam int STRETCH = 24;
 
   logic [15:2] addr_hold;
   logic        write_hold;
