@@ -23,10 +23,11 @@ budgets through the plan.
    =====  ========  ==================================================  ==================================================  ===========================================
    Id     Severity  Failing case                                        Fix                                                 Cover
    =====  ========  ==================================================  ==================================================  ===========================================
-   DR-1   high      A queue entry merged 12 edges measured at trim      Samples of different applied trims are never        ``step`` (constant error, gains 1 and 0.5,
-                    128 (residual +10) with 4 at 118 and kept the       combined: queues merge on context and trim, and a   every trim compared with the model),
-                    newest trim, writing 110 where 118 was due, and     bank half tags its samples with the trim's low      ``bank`` (tag discard)
-                    the loop settled into a 1 LSB limit cycle.          bits (see R2-4 for the final word format).
+   DR-1   high      A queue entry merged 12 edges measured at trim 128  Samples of different applied trims are never        ``step`` (constant error, gains 1 and 0.5,
+                    (residual +10) with 4 at 118 and kept the newest    combined: a queue merges a record only into the     every trim compared with the model),
+                    trim, writing 110 where 118 was due, and the loop   youngest entry of its context at equal trim, and a  ``bank`` (tag discard)
+                    settled into a 1 LSB limit cycle.                   bank half tags its samples with the trim's low
+                                                                        bits (see R2-4 for the final word format).
    DR-2   high      The collision rule looked at the previous edge's    Each write is compared with the word that port A    ``grid`` (V,V,W / W,V / V,W,W / X,Y,W with
                     read, so a write to W held from X,Y,W landed on     samples on the same edge. Write at once if it       writes at every offset), grid wrapper
                     the edge where port A read W.                       differs, write with substitution if the previous    assertion in every run
@@ -232,4 +233,44 @@ change to the RTL, a layout input or a locked limit.
    RF-7   low         CI without the two speed-grade steps still takes    None yet: its largest step is the sign-off          run R28 step times; open in the README
                       about 36 minutes, over the 30 minutes that CI aims  command's routing check of the base (872 s), which
                       at.                                                 CI must run.
+   =====  ==========  ==================================================  ==================================================  ===========================================
+
+
+7. Release 1.3 design faults
+============================
+
+Three faults were found in release 1.3's RTL by working cases through the
+specification: a bus that drives HREADY itself after a fabric reset, a
+context whose trim returns to an earlier value while entries of both trims
+are queued, and the core reset's stretch at 150 MHz with both crossing
+delays counted. All four revisions share the RTL and were rebuilt from the
+mended RTL. A reading of the specification for verification found one false
+statement and six gaps, which needed no change to the design.
+
+.. table:: Release 1.3 design faults
+
+   =====  ==========  ==================================================  ==================================================  ===========================================
+   Id     Severity    Failing case                                        Fix                                                 Cover
+   =====  ==========  ==================================================  ==================================================  ===========================================
+   DF-1   high        After a fabric reset an interconnect drives HREADY  Two registers without reset record a transfer       ``reset_fab`` (shared-bus HREADY, write and
+                      high while no slave owns a data phase, so an        start at each edge before the first one out of      read ending at the first and second edge:
+                      address phase could end at either of the two        reset, and such a transfer gets a two-cycle ERROR   fails on release 1.3's RTL), run R30
+                      fab_clk edges that still held the slave in reset;   whose first cycle is the first out of reset.
+                      it was answered OKAY and never made.
+   DF-2   high        A record merged into an older entry of equal        A record merges only into the youngest entry of     ``queue`` (case ``order``: fails on release
+                      context and trim that lay ahead of a younger entry  its context, and only at equal trim; otherwise it   1.3's RTL), regenerated cases, run R30
+                      of its context, so a tag mismatch in the bank       takes a new entry or is dropped.
+                      discarded the newest samples and kept older ones.
+   DF-3   medium      At 150 MHz the core reset's stretch of 16 cycles    Stretch of 24 cycles; the worst case with both      written worst case against the constraints'
+                      could end 6.7 ns before the stale request toggle    crossing delays is stated once in plan section 1    crossing bound, which sign-off's timing
+                      was cleared at the core, since the worst case left  (margins +66.1 ns and +46.7 ns).                    holds (run R31); RTL simulation cannot show
+                      out both crossing delays; the last transfer could                                                       it
+                      then be taken again.
+   DF-4   low         The specification placed DISCARD's count in B3 and  Interface sections 6.1, 8.2, 8.3, 9.1, 9.3 and 12   documents only
+                      left open when an abandoned access can still take   state each of them once.
+                      effect, the ERROR window after a core reset, OKAY
+                      for an access completed before a core reset,
+                      HREADYOUT outside the slave's data phases,
+                      registers through a clear, and the cycle in which
+                      clearing is judged.
    =====  ==========  ==================================================  ==================================================  ===========================================

@@ -129,8 +129,8 @@ delay line.
 ``core_rst_n`` and ``fab_rst_n`` are asserted asynchronously and released
 through two-stage synchronizers, which ``scan_mode`` bypasses. Either order
 of release is allowed. After a core reset the block clears its memories for
-512 cycles, and AHB transfers receive ERROR for up to about 200 ns after
-the core reset is released.
+512 cycles. AHB transfers receive ERROR after the core reset is released for
+at most the window given in interface section 9.3.
 
 6. Scan
 =======

@@ -161,17 +161,18 @@ and S as a 14-bit signed sum.
 
 An arriving record is handled in this order:
 
-1. If the youngest entry whose ctx and A both equal the record's is not being
-   popped in this cycle and its n plus the record's n is at most 63, the
-   record is merged into it (n and S added).
+1. If the youngest entry whose ctx equals the record's has the record's A, is
+   not being popped in this cycle, and its n plus the record's n is at most
+   63, the record is merged into it (n and S added).
 2. Otherwise, if the queue held fewer than 8 entries at the start of the
    cycle, the record is appended as a new entry. An entry popped in this
    cycle still counts as held.
 3. Otherwise the record is dropped, and the channel's DROP counter of
    polarity p increases by the record's n (its edge count).
 
-Only the youngest matching entry is considered for a merge. Merges never
-change the order of entries.
+Only the youngest entry of the record's ctx is considered for a merge, so a
+record never joins an entry that lies ahead of a younger entry of its ctx.
+Merges never change the order of entries.
 
 6. Banks, trim calculation and grids
 ====================================
@@ -187,7 +188,8 @@ starts at queue 0. The entry leaves its queue at the end of cycle t. An AHB
 read of the bank takes the B0 slot instead of a pop and leaves the search
 order unchanged. Pops stop while the core is clearing, and while a grid of
 the pair holds a starved AHB access (section 6.4). COMMITS counts each
-popped operation when it writes back in B4, and DISCARD counts in B3.
+popped operation when it writes back in B4, and DISCARD counts the discards
+of B3 at the end of B4, also when a clear has begun by then.
 
 The popped record's word address is ``{c - 2k, ctx}`` (9 bits). The
 operation reads the word on port A (B1, B2) and computes in cycle t+3 (B3).
@@ -319,7 +321,8 @@ A clear starts in the first cycle out of reset.
 A clear lasts exactly 512 cycles, starting after a core reset or in the cycle
 after a write of 1 to CTRL.CLEAR (ignored while clearing). In clearing cycle
 i, every bank writes zero to word i and, for i below 256, every grid writes
-0x8080 to word i. While clearing:
+0x8080 to word i. A clear leaves every register and counter as it is. While
+clearing:
 
 - channel samples are ignored, queues hold no entries, and no pop, bank
   operation, trim request or buffered grid write from before the clear
@@ -335,11 +338,14 @@ i, every bank writes zero to word i and, for i below 256, every grid writes
 ``fab_rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer on ``fab_clk``. While the fabric domain is in reset, including
 the two ``fab_clk`` cycles after ``fab_rst_n`` rises, ``ahb_hreadyout`` is
-low. A transfer presented in the first cycle after the reset therefore stays
-in its address phase until the slave can take it. The core keeps every
-register and memory. An AHB access that was in progress when the fabric reset
-was asserted may or may not take effect in the core. Its answer is
-discarded, and the core takes no new request until that access has finished.
+low. A transfer whose address phase ends at the first or second ``fab_clk``
+edge that samples ``fab_rst_n`` high makes no access and gets an ERROR
+response, whose first cycle is the first cycle out of reset. The core keeps
+every register and memory. An AHB access that was in progress when the
+fabric reset was asserted may or may not take effect in the core. If it takes
+effect, the core took it within four ``core_clk`` cycles of the assertion.
+Its answer is discarded, and the core takes no new request until that access
+has finished.
 
 9. AHB-Lite slave
 =================
@@ -356,22 +362,27 @@ are supported.
 In the data phase ``ahb_hreadyout`` is low until the answer is known. An
 ERROR response takes two cycles, with ``ahb_hresp`` high in both and
 ``ahb_hreadyout`` low in the first. The number of wait states is not fixed,
-because the access crosses to ``core_clk``.
+because the access crosses to ``core_clk``. Outside reset and its own data
+phases, ``ahb_hreadyout`` is high.
 
 The first row that matches a transfer gives its response.
 
 .. table:: Responses
 
-   ===============================================  ==========================
-   Transfer                                         Response
-   ===============================================  ==========================
-   any, while the core is in reset                  ERROR, no access
-   size other than word, or unaligned               ERROR, no access
-   write to bank space                              ERROR, no access
-   bank or grid space while clearing                ERROR, no access
-   unmapped address                                 OKAY, reads 0, no access
-   any other                                        OKAY after the access
-   ===============================================  ==========================
+   ======================================================  ==========================
+   Transfer                                                Response
+   ======================================================  ==========================
+   address phase ending in a fabric reset's release (8.3)  ERROR, no access
+   address phase ending while the core is in reset (9.3)   ERROR, no access
+   core reset asserted in the data phase                   ERROR, or OKAY (12)
+   size other than word, or unaligned                      ERROR, no access
+   write to bank space                                     ERROR, no access
+   bank or grid space while clearing                       ERROR, no access
+   unmapped address                                        OKAY, reads 0, no access
+   any other                                               OKAY after the access
+   ======================================================  ==========================
+
+Clearing is judged in the ``core_clk`` cycle that takes the access.
 
 9.2 Address map
 ---------------
@@ -398,12 +409,19 @@ Each transfer crosses by a request toggle into ``core_clk`` and an
 acknowledge toggle back. Address, data and direction are held in registers
 without reset from before the request toggles until the answer returns. Each
 domain takes the other's reset as a synchronized level and uses it only as a
-synchronous clear of its own half of the bridge. The core's reset is
-stretched by 16 core cycles after its release so that the fabric domain
-always samples it, and AHB transfers get ERROR until the fabric domain has
-seen the release, and each toggle passes a synchronizer one stage longer than the
-synchronizer of the other domain's reset, so a toggle that a reset changes is
-never seen before that reset.
+synchronous clear of its own half of the bridge. Each toggle passes a
+synchronizer one stage longer than that of the other domain's reset, so a
+toggle that a reset changes is never seen before that reset.
+
+The core's reset is stretched by 24 core cycles after its release, so that
+the fabric domain always samples it. AHB transfers get ERROR until the
+fabric domain has seen the release, which is at most 27 ``core_clk`` cycles
+(two of the synchronizer, one for a late capture and 24 of the stretch), one
+crossing delay and three ``fab_clk`` cycles after ``core_rst_n`` rises. The
+timing constraints hold the crossing delay to one ``core_clk`` period, so
+this window closes at most 275.4 ns after the rise at 130 MHz and 246.7 ns
+at 150 MHz. A transfer whose address phase ends after the window gets no
+ERROR for the reset.
 
 10. Registers
 =============
@@ -491,6 +509,8 @@ its test enable. Scan ports have a 10 ns input and output budget at 25 MHz.
    counter count and counter write           the write clears the counter
    clear command and any traffic             traffic is discarded from the first clearing
                                              cycle (8.2)
-   AHB transfer and core reset               ERROR; a register write in flight may be lost
+   AHB transfer and core reset               ERROR, except that a transfer whose access the
+                                             core completed before the reset may get OKAY with
+                                             its data; a register write in flight may be lost
    AHB transfer and fabric reset             the access may or may not take effect (8.3)
    ========================================  ==================================================

@@ -36,16 +36,36 @@ asserted asynchronously and released through a two-stage reset synchronizer
 of their own domain, which ``scan_mode`` bypasses.
 
 Each domain takes the other's reset only as a synchronized level and uses it
-as a synchronous clear of its own half of the bridge. The core's level is
-stretched to 16 core cycles (123 ns). The fabric clock then always samples
-it, and the fabric half has cleared its request toggle, and that value has
-passed the core's toggle synchronizer (at most 111 ns at 50 MHz), before the
-core half accepts requests again. AHB transfers get ERROR for up to about
-200 ns after a core reset is released. The request and acknowledge
-toggles pass three-stage synchronizers, one stage more than the reset levels,
-so that a toggle which a reset clears is never seen before that reset. The
-address, data and direction registers of a transfer have no reset, so a reset
-of one domain cannot corrupt an access that the other domain is performing.
+as a synchronous clear of its own half of the bridge. The request and
+acknowledge toggles pass three-stage synchronizers, one stage more than the
+reset levels, so that a toggle which a reset clears is never seen before
+that reset. The address, data and direction registers of a transfer have no
+reset, so a reset of one domain cannot corrupt an access that the other
+domain is performing.
+
+The core's level is held low for 24 core cycles after its reset is released,
+so the fabric clock always samples it. The core half must not accept a
+request before the fabric half has cleared its request toggle and the
+cleared value has passed the core's toggle synchronizer. After a core reset
+asserts, this takes at most two crossing delays D, four fabric periods and
+four core periods. The constraints' ``set_max_delay`` between the clocks
+bounds D at one core period, which gives 2D + 4Tf + 4Tc = 6Tc + 4Tf. The
+core half accepts again 25 core periods after the assertion at the
+earliest. The table below gives both for the base at 130 MHz and the speed
+grade at 150 MHz, with Tf = 20 ns.
+
+.. table:: Core half of the bridge after a core reset
+
+   ===========================================  ==========  ==========
+   Event after the assertion                    130 MHz     150 MHz
+   ===========================================  ==========  ==========
+   stale toggle cleared at the core, at most    126.2 ns    120.0 ns
+   core half accepts again, at the earliest     192.3 ns    166.7 ns
+   margin                                       +66.1 ns    +46.7 ns
+   ===========================================  ==========  ==========
+
+AHB transfers get ERROR after a core reset is released for at most the
+window given in interface section 9.3.
 
 2. Units and data flow
 ======================
@@ -62,7 +82,7 @@ module has its own file.
    ecs_lane          64       residual, saturation, outlier rejection, counters
    ecs_reduce        8        count and residual sum per polarity, two stages
    ecs_ctx_delay     8        context, valid bit and applied trims, 8 cycles
-   ecs_merge_queue   16       merge on context and trim, else append, else drop
+   ecs_merge_queue   16       merge to context's youngest at equal trim, or add
    ecs_bank          4        round-robin pop, read-modify-write with forwarding
    ecs_trim_calc     4        gain, rounded division and saturation, pipelined
    ecs_grid          8        pin lookup, write buffer, collision rule
@@ -100,13 +120,15 @@ first planned, wrote 128 where 127 is due for gain 1/4 and residuals
 {1,1,1,1,1,5,5,5} arriving one per cycle.
 
 Samples measured under different applied trims are never combined. A queue
-merges a record only into an entry of the same context and trim. A bank half
-keeps bits [1:0] of the trim of its samples as a tag, and a record with
-another tag discards the stored samples, because the queue and the bank keep
-each stream in order, so the record is the newer one. The bank half has room
-for 2 tag bits only (11 bits of sum and 3 of count), so a trim change by a
-multiple of 4 goes unseen and the older samples are then taken as measured
-under the newer trim. This is a known limit of the word format.
+merges a record only into the youngest entry of its context, and only if that
+entry has the record's trim, so no record overtakes older samples of its
+stream. A bank half keeps bits [1:0] of the trim of its samples as a tag,
+and a record with another tag discards the stored samples, because the
+queue and the bank keep each stream in order, so the record is the newer
+one. The bank half has room for 2 tag bits only (11 bits of sum and 3 of
+count), so a trim change by a multiple of 4 goes unseen and the older
+samples are then taken as measured under the newer trim. This is a known
+limit of the word format.
 
 2.2 Widths
 ----------
