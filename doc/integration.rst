@@ -9,11 +9,15 @@ Hawkweed-ECS integration notes
 Hawkweed-ECS is one flat block in IHP SG13G2 with 12 two-port SRAM macros,
 clocked at 130 MHz (``core_clk``) and 50 MHz (``fab_clk``). It ships in
 two revisions, the base and the production stepping, which is an ECO of
-the base's routed database, and in a 150 MHz speed grade that drops into
-the base's slot (section 11). Figures marked R20 come from the release
-1.2 sign-off of all three from one clean checkout of commit a3d171a,
-which passed; the base and the production stepping rebuilt unchanged
-and give the figures of release 1.1 (R18, commit 80d87be).
+the base's routed database, in a 150 MHz speed grade that drops into the
+base's slot (section 11) and in the grade's low-power revision (section
+12). These notes describe release 1.4, whose RTL mends the three faults
+listed in the Hawkweed-ECS design review, section 7. Figures marked R30 are
+read from the flow's own reports of the release 1.4 layouts. Figures
+marked with an earlier run come from layouts of earlier releases, whose
+RTL lacks those mends, and the sign-off figures among them (R20, R23 and
+R29) are those of releases 1.2 and 1.3. The sign-off of the release 1.4
+layouts is run R31.
 
 1. Outline and pins
 ===================
@@ -51,10 +55,9 @@ leaves the rest of the budget to the chip's grid.
 =========
 
 Both clocks enter on the west side and are asynchronous to each other. The
-insertion delay and skew below were measured on the R18 layouts (equal to
-R20's) by the
-clock report (``make clock-report``) in mode func, with the rising edge
-midway between early and late.
+insertion delay and skew in this section are given by the clock report
+(``make clock-report``) in mode func, with the rising edge midway between
+early and late (R30). The table below gives those of the base.
 
 .. table:: Clock insertion delay, base revision
 
@@ -62,20 +65,20 @@ midway between early and late.
    Sinks                Pins   Slow mean   Slow      Fast mean   Fast
                                            skew                  skew
    ===================  =====  ==========  ========  ==========  ========
-   core_clk registers   19527  2.339 ns    0.213 ns  1.013 ns    0.090 ns
-   core_clk grid SRAMs  16     2.321 ns    0.087 ns  1.003 ns    0.046 ns
-   core_clk bank SRAMs  8      1.208 ns    0.196 ns  0.533 ns    0.104 ns
-   fab_clk registers    76     0.793 ns    0.011 ns  0.362 ns    0.005 ns
+   core_clk registers   19527  1.834 ns    0.177 ns  0.840 ns    0.093 ns
+   core_clk grid SRAMs  16     1.742 ns    0.092 ns  0.799 ns    0.028 ns
+   core_clk bank SRAMs  8      0.792 ns    0.338 ns  0.371 ns    0.166 ns
+   fab_clk registers    79     0.671 ns    0.015 ns  0.308 ns    0.010 ns
    ===================  =====  ==========  ========  ==========  ========
 
-The four bank macros are clocked on early branches that tap the tree 1.05
-to 1.24 ns ahead of the register mean at the slow corner (0.43 to 0.54 ns
-at fast), because the bank read does not close on a balanced tree. The
-chip's tree must treat ``core_clk`` as one sink with the insertion delay
-above and must not balance into the block.
+The four bank macros are clocked 0.878 to 1.215 ns ahead of the register
+mean at the slow corner (0.393 to 0.558 ns at fast), bank 3 the least, on
+early branches that tap the tree, because the bank read does not close on
+a balanced tree. The chip's tree must treat ``core_clk`` as one sink with
+the insertion delay above and must not balance into the block.
 
 The ECO leaves the clock tree as it is. The production layout's report
-differs from the base's by at most 3 ps, as the table below gives.
+differs from the base's by at most 2 ps, as the table below gives.
 
 .. table:: Clock insertion delay, production revision
 
@@ -83,10 +86,10 @@ differs from the base's by at most 3 ps, as the table below gives.
    Sinks                Pins   Slow mean   Slow      Fast mean   Fast
                                            skew                  skew
    ===================  =====  ==========  ========  ==========  ========
-   core_clk registers   19527  2.339 ns    0.216 ns  1.013 ns    0.091 ns
-   core_clk grid SRAMs  16     2.321 ns    0.086 ns  1.003 ns    0.046 ns
-   core_clk bank SRAMs  8      1.208 ns    0.197 ns  0.533 ns    0.105 ns
-   fab_clk registers    76     0.794 ns    0.011 ns  0.362 ns    0.005 ns
+   core_clk registers   19527  1.834 ns    0.178 ns  0.840 ns    0.093 ns
+   core_clk grid SRAMs  16     1.742 ns    0.092 ns  0.799 ns    0.027 ns
+   core_clk bank SRAMs  8      0.792 ns    0.338 ns  0.371 ns    0.165 ns
+   fab_clk registers    79     0.671 ns    0.015 ns  0.308 ns    0.010 ns
    ===================  =====  ==========  ========  ==========  ========
 
 4. Port timing
@@ -135,8 +138,9 @@ at most the window given in interface section 9.3.
 6. Scan
 =======
 
-The block has 24 scan chains, listed below. ``scan_en`` and ``scan_mode``
-are 0 in operation and 1 during shift, at 25 MHz on both clocks.
+The block has 24 scan chains of the same lengths in every revision, as the
+table below gives (R30). ``scan_en`` and ``scan_mode`` are 0 in operation
+and 1 during shift, at 25 MHz on both clocks.
 
 .. table:: Scan chains
 
@@ -144,7 +148,7 @@ are 0 in operation and 1 during shift, at 25 MHz on both clocks.
    Chains       Length  Clock         Ports
    ===========  ======  ============  ==========
    0 to 22      849     ``core_clk``  scan_in/out[0:22]
-   23           76      ``fab_clk``   scan_in/out[23]
+   23           79      ``fab_clk``   scan_in/out[23]
    ===========  ======  ============  ==========
 
 7. Revisions
@@ -167,16 +171,41 @@ the same way (section 12). The table below gives how each is rebuilt.
    low-power   the grade's                    ``make lowpower``      ``signoff/hawkweed_ecs_150lp.toml``
    ==========  =============================  =====================  ======================================
 
-The ECO repaired transitions only, because no hold miss appeared at 60 ps.
-It added 241 cells, resized 79 and moved one more, 321 of 119,824 cells
-(0.267%), with the largest move 14.88 um, and added no hold buffer. A
-resized cell whose short path fell under the floor went back to its
-master, and its long net got a buffer of its own (35 cells), so that no
-endpoint that the ECO changed ends under the input's worst hold slack
-(run R16). Setup is met at every corner with the base's uncertainties. The
-netlist is proven equivalent to the same RTL, and ports, pins, outline,
-macros, power grid and clock tree are unchanged, so the same abstract
-serves both revisions.
+The ECO repairs transitions only. Its own timing of the base's parasitics
+gives a worst hold slack of +0.061 ns at 60 ps of uncertainty and no
+endpoint that misses hold, so no hold repair runs (R30). The repair aims
+20% under the 0.8 ns limit (at 0.64 ns) in modes func and shift, and once
+more with the case analysis on ``scan_en`` and ``scan_mode`` lifted, so
+that the scan enable tree, which the base keeps from timing repair, gets
+repeaters. The clock tree's cells are locked, and only added and resized
+cells are placed.
+
+A resized cell that moves more than five rows (18.9 um) goes back to its
+master and place. So does one whose paths keep less hold slack than the
+base's worst plus 80 ps (+0.141 ns), because a larger driver speeds up
+every short path through it. Where a restored cell drives a load over
+0.64 ns, its farther half of loads gets a buffer of its own. The table
+below gives the cells that the ECO changes among the base's 120,299 (R30).
+
+.. table:: Cells changed by the ECO
+
+   ==========================================  ===========================
+   Change                                      Cells
+   ==========================================  ===========================
+   added                                       244
+   added as buffers on restored cells' nets    23 of the 244
+   added as hold buffers                       0
+   resized                                     97
+   moved, master unchanged                     0
+   touched in all                              341 (0.283%)
+   restored after a move over 18.9 um          2
+   restored under +0.141 ns of hold slack      22 (one also moved too far)
+   ==========================================  ===========================
+
+The largest move is 6.24 um, of a resized buffer (R30). Setup is met at
+every corner with the base's uncertainties. The netlist is proven
+equivalent to the same RTL, and ports, pins, outline, macros, power grid
+and clock tree are unchanged, so the same abstract serves both revisions.
 
 8. Hand-off views
 =================
@@ -290,33 +319,52 @@ The model figures are in ns at 40 ps transitions and a 10 fF load.
 
 The block is handed off without metal fill. The chip's fill and its
 density checks must cover the block's area. The table below gives the
-drawn metal of each routing layer over the block's core (5.086 mm2) and
-the lowest and highest share in the kit's density windows of 800 um at a
-step of 400 um, measured on the R18 base GDS by ``make metal-density``.
-The production stepping differs by at most 0.04 points.
+drawn metal of each routing layer of the base over the box of the core
+rows (3,189.1 x 1,595.2 um) and the lowest and highest share in the kit's
+density windows of 800 um at a step of 400 um, measured on the GDS by
+``make metal-density`` (R30). The production stepping differs from the
+base by at most 0.07 points over the core and 0.16 points in any window.
 
 .. table:: Metal density over the core, base, before fill
 
    ==========  ===========  ===========  ===========  ====================
    Layer       Core         Window min   Window max   Kit's rule (min/max)
    ==========  ===========  ===========  ===========  ====================
-   Metal1      30.88%       27.85%       32.38%       35/60% chip, 25/75% window
-   Metal2      15.46%       9.21%        18.29%       35/60% chip, 25/75% window
-   Metal3      18.72%       10.02%       21.92%       35/60% chip, 25/75% window
-   Metal4      19.49%       11.91%       22.13%       35/60% chip, 25/75% window
-   Metal5      12.66%       8.49%        17.86%       35/60% chip, 25/75% window
-   TopMetal1   14.64%       11.76%       16.15%       25/70% chip
+   Metal1      30.81%       28.56%       31.86%       35/60% chip, 25/75% window
+   Metal2      15.54%       9.38%        18.64%       35/60% chip, 25/75% window
+   Metal3      18.68%       10.58%       22.02%       35/60% chip, 25/75% window
+   Metal4      19.53%       12.09%       22.99%       35/60% chip, 25/75% window
+   Metal5      12.59%       8.69%        16.91%       35/60% chip, 25/75% window
+   TopMetal1   14.95%       12.36%       16.97%       25/70% chip
    TopMetal2   10.53%       10.50%       10.50%       25/70% chip
    ==========  ===========  ===========  ===========  ====================
 
-Before fill, every layer lies under the kit's minimum over the whole area
-(rules M1.j to M5.j, TM1.c, TM2.c), and Metal2 to Metal5 under the window
-minimum (M2Fil.h to M5Fil.h). No maximum is reached. The lowest windows
-lie in the north-east corner for Metal2 to Metal4, where the vector bus
-corridor holds few cells, and in the north row, over the banks, for
-Metal5. The speed grade's layers lie within 0.4 points of the base's over
-the core (Metal1 31.01%, Metal2 15.66%), and its lowest window is Metal2's
-at 9.05% (``build/grade150/final/reports/metal_density.rpt``).
+The speed grade and its low-power revision give the figures below,
+measured the same way (R30).
+
+.. table:: Metal density over the core, speed grade and low-power revision, before fill
+
+   ==========  ==========  ==========  ==========  ==========  ==========  ==========
+   Layer       Grade       Grade       Grade       Low-power   Low-power   Low-power
+               core        window min  window max  core        window min  window max
+   ==========  ==========  ==========  ==========  ==========  ==========  ==========
+   Metal1      30.93%      25.67%      33.14%      30.71%      25.39%      33.02%
+   Metal2      16.16%      9.77%       19.10%      16.02%      9.68%       18.88%
+   Metal3      18.03%      8.72%       21.47%      17.71%      7.90%       21.09%
+   Metal4      19.73%      12.15%      23.17%      19.32%      11.34%      22.02%
+   Metal5      12.01%      9.03%       16.56%      11.64%      8.63%       16.40%
+   TopMetal1   14.81%      10.88%      17.52%      14.52%      10.28%      16.07%
+   TopMetal2   10.53%      10.50%      10.50%      10.53%      10.50%      10.50%
+   ==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+Before fill, every layer of every revision lies under the kit's minimum
+over the whole area (rules M1.j to M5.j, TM1.c, TM2.c), and Metal2 to
+Metal5 under the window minimum (M2Fil.h to M5Fil.h). No maximum is
+reached. The lowest windows lie in the north-east corner for Metal2 to
+Metal4, where the vector bus corridor holds few cells, and in the north
+row, over the banks, for Metal5. The kit's window rules cover Metal1 to
+Metal5 only, so the window figures of TopMetal1 and TopMetal2 are given
+for information.
 
 10. Design rule checks
 ======================
@@ -348,9 +396,13 @@ eight jobs (``make drc-full-grade150lp DRC_FULL_JOBS=8``), on its layout
 rebuilt at commit 091a869 and at the release 1.3 commit 91ec330 to the
 same DEF, byte for byte (sha256 2f176602...24577e0): all 862 rules ran,
 with no marker, in 98.5 minutes (extra group 0 alone 84 minutes) and at
-most 21 GB. The full deck has so run to the end on all four revisions'
-layouts with no marker. The release runs pass the main rules on every
-revision.
+most 21 GB. The full deck has run to the end with no marker on the
+release 1.2 layouts of the base, the production stepping and the grade
+and on the release 1.3 layout of the low-power revision. It has not run on
+the release 1.4 layouts, whose DEF sha256 begins with 48dfda3d5264f84d
+(base), 91bce522c80f2b42 (production), 12ca8249a8b11cb6 (grade) and
+6e5414c3ee178f1c (low-power). The sign-off runs of releases 1.2 and 1.3
+pass the main rules on every revision.
 
 11. 150 MHz speed grade
 =======================
@@ -370,7 +422,8 @@ core were read from the base's layout, and the grade's settings
 repair (run R15), and hold the vector-bus corridor between its drop zones
 to 30% cell density while the cells are placed, which keeps channel 7's
 queues beside bank 3 (run R19). The grade is rebuilt by ``make grade`` into
-``build/grade150`` and signed off by ``make signoff-grade``.
+``build/grade150`` and signed off by ``make signoff-grade``. Its clock
+insertion delay and skew are given below (R30).
 
 .. table:: Clock insertion delay, speed grade
 
@@ -378,18 +431,20 @@ queues beside bank 3 (run R19). The grade is rebuilt by ``make grade`` into
    Sinks                Pins   Slow mean   Slow      Fast mean   Fast
                                            skew                  skew
    ===================  =====  ==========  ========  ==========  ========
-   core_clk registers   19527  2.280 ns    0.212 ns  0.998 ns    0.085 ns
-   core_clk grid SRAMs  16     2.205 ns    0.075 ns  0.964 ns    0.039 ns
-   core_clk bank SRAMs  8      0.798 ns    0.306 ns  0.368 ns    0.156 ns
-   fab_clk registers    76     0.569 ns    0.012 ns  0.242 ns    0.005 ns
+   core_clk registers   19527  2.334 ns    0.209 ns  1.011 ns    0.089 ns
+   core_clk grid SRAMs  16     2.170 ns    0.131 ns  0.947 ns    0.057 ns
+   core_clk bank SRAMs  8      0.803 ns    0.176 ns  0.360 ns    0.083 ns
+   fab_clk registers    79     0.570 ns    0.011 ns  0.239 ns    0.014 ns
    ===================  =====  ==========  ========  ==========  ========
 
-The bank macros are clocked 1.29 to 1.59 ns ahead of the register mean at
-the slow corner (0.53 to 0.69 ns at fast), bank 3 the least (R20). Two clock buffers stand in
-front of the root net's load, so that the registers are clocked about
-0.2 ns later while the banks' branches tap the root net, and the branches
-are built of ``sg13g2_buf_16`` every 700 um. The chip's tree treats the
-grade's ``core_clk`` as one sink with the insertion delay above.
+The bank macros are clocked 1.436 to 1.611 ns ahead of the register mean
+at the slow corner (0.609 to 0.693 ns at fast), bank 2 the least (R30).
+Two clock buffers stand between the root net and the rest of the tree, so
+that the registers are clocked later while the banks' branches tap the
+tree near its root: bank 3 on the root net, banks 0 and 1 behind the two
+buffers and bank 2 one stage below them. The branches are built of
+``sg13g2_buf_16`` every 700 um. The chip's tree treats the grade's
+``core_clk`` as one sink with the insertion delay above.
 
 The grade's port slack per interface is in the table of section 4. Its
 worst setup path is bank 3's read (+0.242 ns), and its power on the
@@ -410,13 +465,14 @@ gate's test enable, so every register holds the same value in every cycle,
 and every counter and register read gives the same word in the same cycle
 as in the grade. Period, limits, port budgets, latencies, scan chains,
 outline, pins and pin order are the grade's (``[frozen]`` against the
-base's layout passes). Only its hold multiplexers go: synthesis gives
-90,095 cells against the grade's 96,959, and 2.308 mm2 of placed cell area
-against 2.346. Its starting utilization in the base's core, counted as the
-floorplan counts it (scan flops, cells and macros over the core), is
-60.94%, against 62.03% for the grade, and its placed layout reaches 64.80%
+base's layout passes). Only its hold multiplexers go, so synthesis gives
+90,132 cells against the grade's 96,965 (R30). Sign-off gives 2.308 mm2 of
+cell area against the grade's 2.346 (R23, R20). Its starting
+utilization in the base's core, counted as the floorplan counts it (scan
+flops, cells and macros over the core), is 60.95%, against 62.04% for the
+grade, and its placed layout reaches 64.81%
 (``build/grade150lp/floorplan/reports/core_size.rpt`` and
-``place/reports/utilization.rpt``; the build of run R25).
+``place/reports/utilization.rpt``, R30).
 
 It is built by ``make lowpower`` into ``build/grade150lp``: the patch
 ``grade150lp/rtl.patch`` is applied to a copy of ``rtl/``, and the grade's
@@ -442,25 +498,29 @@ released RTL against the whole netlist was not decided (run R23).
    Total (``power_mw``)                                    130.61  109.64
    ======================================================  ======  ==============
 
-.. table:: Clock insertion delay, low-power revision (``make clock-report-grade150lp``)
+The revision's clock report (``make clock-report-grade150lp``) gives the
+insertion delay and skew below (R30).
+
+.. table:: Clock insertion delay, low-power revision
 
    ===================  =====  ==========  ========  ==========  ========
    Sinks                Pins   Slow mean   Slow      Fast mean   Fast
                                            skew                  skew
    ===================  =====  ==========  ========  ==========  ========
-   core_clk registers   19527  2.374 ns    0.202 ns  1.045 ns    0.092 ns
-   core_clk grid SRAMs  16     2.305 ns    0.048 ns  1.019 ns    0.025 ns
-   core_clk bank SRAMs  8      0.871 ns    0.240 ns  0.411 ns    0.112 ns
-   fab_clk registers    76     0.722 ns    0.020 ns  0.302 ns    0.013 ns
+   core_clk registers   19527  2.297 ns    0.234 ns  0.991 ns    0.112 ns
+   core_clk grid SRAMs  16     2.252 ns    0.097 ns  0.967 ns    0.036 ns
+   core_clk bank SRAMs  8      1.065 ns    0.177 ns  0.476 ns    0.085 ns
+   fab_clk registers    79     0.675 ns    0.019 ns  0.309 ns    0.010 ns
    ===================  =====  ==========  ========  ==========  ========
 
-The bank macros are clocked 1.40 to 1.64 ns ahead of the register mean at
-the slow corner. The worst setup slack over every mode and corner is
-+0.193 ns, the worst hold slack +0.086 ns at the fast corner. Static drop
-is 0.37% (4.4 mV) on VDD and 0.27% (3.3 mV) on VSS. The port slack per
-interface is in the table of section 4. The chip treats the revision as a
-drop-in for the grade and the base, with 21 mW less on the board's
-supply than the grade.
+The bank macros are clocked 1.142 to 1.318 ns ahead of the register mean
+at the slow corner (0.471 to 0.556 ns at fast), bank 3 the least, and all
+four branches tap the tree one stage below the root delay (R30). The worst
+setup slack over every mode and corner is +0.193 ns, the worst hold slack
++0.086 ns at the fast corner, and the static drop is 0.37% (4.4 mV) on VDD
+and 0.27% (3.3 mV) on VSS (R23). The port slack per interface is in the
+table of section 4. The chip treats the revision as a drop-in for the
+grade and the base, with 21 mW less on the board's supply than the grade.
 
 13. Known limits
 ================

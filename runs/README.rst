@@ -92,7 +92,7 @@ over the real track capacity, and R04 and R05 exceeded only the adjusted
 capacity that the router is given, with free tracks left.
 
 The layout picture in this folder (``layout.png``) is the routed base of
-R18, scaled down; R20 and R24 rebuilt the same layout, and
+release 1.4 (R30, the layout that R31 signs off), scaled down, and
 ``r23_lowpower.png`` is the routed low-power grade. ``signoff.csv`` holds
 the figures of the last recorded sign-off run of each configuration:
 ``hawkweed_ecs`` from R12, ``hawkweed_ecs_eco`` from R11b,

@@ -11,7 +11,7 @@ one flat block in IHP SG13G2 with 12 two-port SRAM macros, in four
 revisions: the base, a production stepping, a 150 MHz speed grade and the
 grade's low-power revision.
 
-![Routed layout of the base, run R18](runs/layout.png)
+![Routed layout of the base, release 1.4, run R30](runs/layout.png)
 
 ## Status
 
