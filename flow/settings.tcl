@@ -81,9 +81,11 @@ set spread_density        0.72
 set max_utilization       0.75
 
 # Highest cell density, in percent, in the vector bus corridor between its
-# drop zones while the cells are first placed and spread; 0 leaves the
-# corridor as free as the rest of the core.
-set corridor_max_density  0
+# drop zones while the cells are first placed and spread. Left free, the
+# corridor took channel 7's registers and reduction and pulled a queue of
+# pair 3 after them, past the pair's allowance. Held to 30%, it keeps room
+# for the bus's repeaters, and the channel's logic stays in its slot.
+set corridor_max_density  30
 
 # Platform bans and every flop but the scan flop
 set dont_use_cells        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_*

@@ -22,13 +22,3 @@ set scan_enable_repair    1
 set tree_root_delay       2
 set branch_buffer         sg13g2_buf_16
 set branch_step           700.0
-
-# ---------------------------------------------------------------------------
-# Placement
-# ---------------------------------------------------------------------------
-
-# Channel 7's registers and reduction took the free corridor beside pair 3
-# and pulled its fall queue after them, 41 um past the pair's allowance.
-# Held to 30% there, the corridor keeps room for the bus's repeaters, and
-# the channel's logic stays in its slot.
-set corridor_max_density  30
