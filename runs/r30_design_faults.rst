@@ -96,24 +96,55 @@ sign-off command's timing checks (run R31).
 4. Rebuild
 ==========
 
-The rebuild of all four took about 15 minutes with two flows side by side.
-Figures of the flow's own reports:
+The first rebuild of all four took about 15 minutes with two flows side by
+side. The first release run of the base (run R31, first attempt) then
+failed twice outside the timing and layout checks: the floorplan check
+missed 1 of 147 targets, since channel 7's fall queue lay at (3003, 1359)
+um, 104 um past pair 3's allowance, and the record check failed because
+setup had moved from the recorded +0.543 ns to +0.702 ns. The base's
+placement now holds the vector bus corridor to 30% density, as the grade's
+did (commit 3673ef9), and the base and the production stepping were built
+again; the grade and the low-power grade rebuilt to the same DEFs.
+Figures of the flow's own reports of the layouts that R31 signs off:
 
 .. table:: Rebuilt layouts, flow reports
 
-   ==========  ===========  =========  ==========  ================
-   Revision    Synthesized  Setup WNS  Hold WNS    Router markers
-   ==========  ===========  =========  ==========  ================
-   base        96,647       +0.588 ns  +0.084 ns   0, check passes
-   production  96,647       +0.588 ns  +0.064 ns   0, check passes
-   grade       96,965       +0.282 ns  +0.077 ns   0, check passes
-   low-power   90,132       +0.108 ns  +0.081 ns   0, check passes
-   ==========  ===========  =========  ==========  ================
+   ==========  ===========  =========  ==========  ==========  ================
+   Revision    Synthesized  Setup WNS  Hold WNS    GR edges    Router markers
+   ==========  ===========  =========  ==========  ==========  ================
+   base        96,647       +0.170 ns  +0.071 ns   4           0, check passes
+   production  96,647       +0.321 ns  +0.051 ns   n/a         0, check passes
+   grade       96,965       +0.282 ns  +0.077 ns   27          0, check passes
+   low-power   90,132       +0.108 ns  +0.081 ns   22          0, check passes
+   ==========  ===========  =========  ==========  ==========  ================
 
-The production ECO on the new base touched 341 cells (0.283%, at most
-3%), added no hold buffer and moved no cell; its change report passes.
-The base's four-state reset check, scan shift simulation through all 24
-chains and equivalence proof passed. The sign-off command's crossings
-check passed 8 of 8 items on the base, the grade and the low-power grade,
-and its parasitics, electrical, corners and slack checks passed on all
-three.
+GR edges are the gcell edges that global routing leaves over the router's
+adjusted capacity, all with free tracks; with the corridor free the base
+had 33. The base's worst setup path runs from the bridge's request address
+through the register read multiplexer into channel 5's read data register,
+with its capture clock 0.18 ns earlier than its launch. The floorplan
+check passes 147 of 147 targets on the base.
+
+The production ECO on the new base touched 245 cells (0.207% of 118,474,
+at most 3%), moved one by 14.82 um, and added no hold buffer; its change
+report passes. The base's four-state reset check, scan shift simulation
+through all 24 chains and equivalence proof passed on the first rebuild.
+The sign-off command's crossings check passed 8 of 8 items on the base,
+the grade and the low-power grade of the first rebuild, and its
+parasitics, electrical, corners and slack checks passed on all three.
+
+The figures that the release run's record check compares were then written
+anew by the sign-off command's ``--record`` runs of the checks that give
+them, on the layouts above (commit 801ffa7): size, placement and routing
+for the base and the production stepping, slack and power for all four.
+
+.. table:: Recorded figures (sign-off command)
+
+   ==========  =========  =========  =========  ===========  ===========
+   Revision    Setup      Hold       Power      Cell area    Wire
+   ==========  =========  =========  =========  ===========  ===========
+   base        +0.302 ns  +0.075 ns  115.49 mW  2.320 mm2    7.778 m
+   production  +0.351 ns  +0.055 ns  115.47 mW  2.321 mm2    7.780 m
+   grade       +0.348 ns  +0.075 ns  131.63 mW  as recorded  as recorded
+   low-power   +0.067 ns  +0.072 ns  110.45 mW  as recorded  as recorded
+   ==========  =========  =========  =========  ===========  ===========
