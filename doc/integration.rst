@@ -22,10 +22,11 @@ layouts is run R31.
 1. Outline and pins
 ===================
 
-The die is 3,208.8 x 1,617.8 um (5.19 mm2) with a core of 3,188.6 x
-1,595.2 um. Pins lie on three sides, as the table below gives. The
-production stepping and the speed grade have the same outline, pins and
-pin order, which sign-off's frozen check holds against the base.
+The die is 3,209.28 x 1,617.84 um (5.192 mm2) with a core of 3,189.12 x
+1,595.16 um (5.087 mm2) in every revision (R30). Pins lie on three sides,
+as the table below gives. The production stepping and the speed grade have
+the same outline, pins and pin order, which sign-off's frozen check holds
+against the base.
 
 .. table:: Pin sides
 
@@ -65,14 +66,14 @@ early and late (R30). The table below gives those of the base.
    Sinks                Pins   Slow mean   Slow      Fast mean   Fast
                                            skew                  skew
    ===================  =====  ==========  ========  ==========  ========
-   core_clk registers   19527  1.834 ns    0.177 ns  0.840 ns    0.093 ns
-   core_clk grid SRAMs  16     1.742 ns    0.092 ns  0.799 ns    0.028 ns
-   core_clk bank SRAMs  8      0.792 ns    0.338 ns  0.371 ns    0.166 ns
-   fab_clk registers    79     0.671 ns    0.015 ns  0.308 ns    0.010 ns
+   core_clk registers   19527  1.734 ns    0.216 ns  0.789 ns    0.080 ns
+   core_clk grid SRAMs  16     1.690 ns    0.058 ns  0.773 ns    0.030 ns
+   core_clk bank SRAMs  8      0.940 ns    0.524 ns  0.433 ns    0.228 ns
+   fab_clk registers    79     0.512 ns    0.008 ns  0.228 ns    0.007 ns
    ===================  =====  ==========  ========  ==========  ========
 
-The four bank macros are clocked 0.878 to 1.215 ns ahead of the register
-mean at the slow corner (0.393 to 0.558 ns at fast), bank 3 the least, on
+The four bank macros are clocked 0.513 to 1.037 ns ahead of the register
+mean at the slow corner (0.230 to 0.459 ns at fast), bank 0 the least, on
 early branches that tap the tree, because the bank read does not close on
 a balanced tree. The chip's tree must treat ``core_clk`` as one sink with
 the insertion delay above and must not balance into the block.
@@ -86,10 +87,10 @@ differs from the base's by at most 2 ps, as the table below gives.
    Sinks                Pins   Slow mean   Slow      Fast mean   Fast
                                            skew                  skew
    ===================  =====  ==========  ========  ==========  ========
-   core_clk registers   19527  1.834 ns    0.178 ns  0.840 ns    0.093 ns
-   core_clk grid SRAMs  16     1.742 ns    0.092 ns  0.799 ns    0.027 ns
-   core_clk bank SRAMs  8      0.792 ns    0.338 ns  0.371 ns    0.165 ns
-   fab_clk registers    79     0.671 ns    0.015 ns  0.308 ns    0.010 ns
+   core_clk registers   19527  1.734 ns    0.216 ns  0.789 ns    0.080 ns
+   core_clk grid SRAMs  16     1.691 ns    0.060 ns  0.773 ns    0.030 ns
+   core_clk bank SRAMs  8      0.940 ns    0.524 ns  0.434 ns    0.228 ns
+   fab_clk registers    79     0.512 ns    0.008 ns  0.228 ns    0.007 ns
    ===================  =====  ==========  ========  ==========  ========
 
 4. Port timing
@@ -172,7 +173,7 @@ the same way (section 12). The table below gives how each is rebuilt.
    ==========  =============================  =====================  ======================================
 
 The ECO repairs transitions only. Its own timing of the base's parasitics
-gives a worst hold slack of +0.061 ns at 60 ps of uncertainty and no
+gives a worst hold slack of +0.051 ns at 60 ps of uncertainty and no
 endpoint that misses hold, so no hold repair runs (R30). The repair aims
 20% under the 0.8 ns limit (at 0.64 ns) in modes func and shift, and once
 more with the case analysis on ``scan_en`` and ``scan_mode`` lifted, so
@@ -182,27 +183,27 @@ cells are placed.
 
 A resized cell that moves more than five rows (18.9 um) goes back to its
 master and place. So does one whose paths keep less hold slack than the
-base's worst plus 80 ps (+0.141 ns), because a larger driver speeds up
+base's worst plus 80 ps (+0.131 ns), because a larger driver speeds up
 every short path through it. Where a restored cell drives a load over
 0.64 ns, its farther half of loads gets a buffer of its own. The table
-below gives the cells that the ECO changes among the base's 120,299 (R30).
+below gives the cells that the ECO changes among the base's 118,474 (R30).
 
 .. table:: Cells changed by the ECO
 
    ==========================================  ===========================
    Change                                      Cells
    ==========================================  ===========================
-   added                                       244
-   added as buffers on restored cells' nets    23 of the 244
+   added                                       187
+   added as buffers on restored cells' nets    8 of the 187
    added as hold buffers                       0
-   resized                                     97
-   moved, master unchanged                     0
-   touched in all                              341 (0.283%)
+   resized                                     57
+   moved, master unchanged                     1
+   touched in all                              245 (0.207%)
    restored after a move over 18.9 um          2
-   restored under +0.141 ns of hold slack      22 (one also moved too far)
+   restored under +0.131 ns of hold slack      7 (one also moved too far)
    ==========================================  ===========================
 
-The largest move is 6.24 um, of a resized buffer (R30). Setup is met at
+The largest move is 14.82 um, of a resized NOR gate (R30). Setup is met at
 every corner with the base's uncertainties. The netlist is proven
 equivalent to the same RTL, and ports, pins, outline, macros, power grid
 and clock tree are unchanged, so the same abstract serves both revisions.
@@ -320,22 +321,22 @@ The model figures are in ns at 40 ps transitions and a 10 fF load.
 The block is handed off without metal fill. The chip's fill and its
 density checks must cover the block's area. The table below gives the
 drawn metal of each routing layer of the base over the box of the core
-rows (3,189.1 x 1,595.2 um) and the lowest and highest share in the kit's
-density windows of 800 um at a step of 400 um, measured on the GDS by
+rows (section 1) and the lowest and highest share in the kit's density
+windows of 800 um at a step of 400 um, measured on the GDS by
 ``make metal-density`` (R30). The production stepping differs from the
-base by at most 0.07 points over the core and 0.16 points in any window.
+base by at most 0.01 points over the core and 0.08 points in any window.
 
 .. table:: Metal density over the core, base, before fill
 
    ==========  ===========  ===========  ===========  ====================
    Layer       Core         Window min   Window max   Kit's rule (min/max)
    ==========  ===========  ===========  ===========  ====================
-   Metal1      30.81%       28.56%       31.86%       35/60% chip, 25/75% window
-   Metal2      15.54%       9.38%        18.64%       35/60% chip, 25/75% window
-   Metal3      18.68%       10.58%       22.02%       35/60% chip, 25/75% window
-   Metal4      19.53%       12.09%       22.99%       35/60% chip, 25/75% window
-   Metal5      12.59%       8.69%        16.91%       35/60% chip, 25/75% window
-   TopMetal1   14.95%       12.36%       16.97%       25/70% chip
+   Metal1      30.80%       25.65%       32.99%       35/60% chip, 25/75% window
+   Metal2      16.13%       10.27%       18.92%       35/60% chip, 25/75% window
+   Metal3      18.02%       8.85%        21.47%       35/60% chip, 25/75% window
+   Metal4      19.91%       11.74%       23.29%       35/60% chip, 25/75% window
+   Metal5      11.49%       8.41%        15.41%       35/60% chip, 25/75% window
+   TopMetal1   14.63%       10.16%       17.05%       25/70% chip
    TopMetal2   10.53%       10.50%       10.50%       25/70% chip
    ==========  ===========  ===========  ===========  ====================
 
@@ -399,8 +400,8 @@ with no marker, in 98.5 minutes (extra group 0 alone 84 minutes) and at
 most 21 GB. The full deck has run to the end with no marker on the
 release 1.2 layouts of the base, the production stepping and the grade
 and on the release 1.3 layout of the low-power revision. It has not run on
-the release 1.4 layouts, whose DEF sha256 begins with 48dfda3d5264f84d
-(base), 91bce522c80f2b42 (production), 12ca8249a8b11cb6 (grade) and
+the release 1.4 layouts, whose DEF sha256 begins with 8501fd9ad9fecb05
+(base), 7f3b99a2c6613aa3 (production), 12ca8249a8b11cb6 (grade) and
 6e5414c3ee178f1c (low-power). The sign-off runs of releases 1.2 and 1.3
 pass the main rules on every revision.
 
@@ -418,10 +419,9 @@ floorplan.
 
 The RTL is the frozen one. Synthesis ran at the new period, the die and
 core were read from the base's layout, and the grade's settings
-(``grade150/settings.tcl``) change the clock tree and the scan enable
-repair (run R15), and hold the vector-bus corridor between its drop zones
-to 30% cell density while the cells are placed, which keeps channel 7's
-queues beside bank 3 (run R19). The grade is rebuilt by ``make grade`` into
+(``grade150/settings.tcl``) change only the clock tree and the scan
+enable repair (run R15). Its placement holds the vector-bus corridor as
+the base's does (section 13). The grade is rebuilt by ``make grade`` into
 ``build/grade150`` and signed off by ``make signoff-grade``. Its clock
 insertion delay and skew are given below (R30).
 
@@ -531,10 +531,12 @@ grade and the base, with 21 mW less on the board's supply than the grade.
   density minimum before fill (section 9).
 - Mutant 7 survives and is undecided by the equivalence checker
   (run R03).
-- In the base and the production stepping, channel 7's queues lie partly
-  in the vector-bus corridor, where global routing leaves 6 gcell edges
-  over the router's adjusted capacity (run R07); the grade holds the
-  corridor (run R19).
+- Every revision holds the vector-bus corridor between its drop zones to
+  30% cell density while the cells are placed, which keeps channel 7's
+  queues in their slot beside bank 3 (runs R19, R30). Global routing
+  leaves gcell edges over the router's adjusted capacity, all with free
+  tracks: 4 in the base, 27 in the speed grade and 22 in its low-power
+  revision (R30).
 - A net that the production ECO splits makes its near loads faster; the
   lowest such endpoint lost 165 ps and ends at +0.090 ns (run R16).
 - The low-power revision leaves the grids' response read data ungated,
