@@ -57,6 +57,14 @@ standard-cell area without macros (1.063 mm2).
    R29   grade, whole sign-off  +0.242 ns    0          +0.088 ns  0               0 router, 0 deck    2.346 mm2
    R29   low-power, whole       +0.193 ns    0          +0.086 ns  0               0 router, 0 deck    2.308 mm2
          sign-off
+   R30   base, layout           +0.170 ns    0          +0.071 ns  4 edges         0 router            2.320 mm2
+   R30   ECO, layout            +0.321 ns    0          +0.051 ns  n/a             0 router            2.321 mm2
+   R30   grade, layout          +0.282 ns    0          +0.077 ns  27 edges        0 router            2.345 mm2
+   R30   low-power, layout      +0.108 ns    0          +0.081 ns  22 edges        0 router            2.305 mm2
+   R31   base, release          +0.302 ns    0          +0.075 ns  4 edges         0 router, 0 deck    2.320 mm2
+   R31   ECO, release           +0.351 ns    0          +0.055 ns  n/a             0 router, 0 deck    2.321 mm2
+   R31   grade, release         +0.348 ns    0          +0.075 ns  27 edges        0 router, 0 deck    2.345 mm2
+   R31   low-power, release     +0.067 ns    0          +0.072 ns  22 edges        0 router, 0 deck    2.305 mm2
    ====  =====================  ===========  =========  =========  ==============  ==================  ==========
 
 R07, R09, R17 and R21 are studies and have no row (R21 is the grade's
@@ -72,7 +80,10 @@ CI's test command timed from a clean checkout (no row), R28 the same
 with the machine to itself (no row), and R27 one
 ``make signoff`` of main at commit 407044b, whose runs the Liberty arc
 check read, and R29 one ``make signoff`` of main at commit 733a87b, whose
-four runs the Liberty arc check read. R14 is the base layout
+four runs the Liberty arc check read. R30 is release 1.4's three RTL
+faults with their tests and the four layouts rebuilt from the mended RTL
+(flow figures, cell area from the sign-off command), and R31 the release
+run of all four at commit 801ffa7 (release 1.4). R14 is the base layout
 timed by sign-off at the grade's 6.667 ns. R15 is the grade at 6.667 ns
 with 60 ps of hold uncertainty. R16a and R16b are the production ECO
 without loss of hold margin, on the base of R12 and on the base rebuilt
@@ -93,10 +104,11 @@ capacity that the router is given, with free tracks left.
 
 The layout picture in this folder (``layout.png``) is the routed base of
 release 1.4 (R30, the layout that R31 signs off), scaled down, and
-``r23_lowpower.png`` is the routed low-power grade. ``signoff.csv`` holds
-the figures of the last recorded sign-off run of each configuration:
-``hawkweed_ecs`` from R12, ``hawkweed_ecs_eco`` from R11b,
-``hawkweed_ecs_150`` from R19 and ``hawkweed_ecs_150lp`` from the
-``--record`` run of R23. The release run R24 passed the record check
-against them, R20 against the first three, and R13 and R18 against the
-records of their time (the grade's then from R15).
+``r23_lowpower.png`` is the routed low-power grade of release 1.3.
+``signoff.csv`` holds the recorded figures of each configuration. The
+``--record`` runs of R30 wrote the slack and power figures of all four
+and the size, placement and routing figures of the base and the
+production stepping; the rest stand from R12 (base), R11b (production),
+R19 (grade) and R23 (low-power). The release run R31 passed the record
+check against them, and R24, R20, R18 and R13 against the records of
+their time.

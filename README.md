@@ -16,10 +16,17 @@ grade's low-power revision.
 ## Status
 
 All four revisions are **signed off** by the sign-off command. **Release
-1.3 is commit 91ec330.** A clean clone of the repository built the four
-layouts and ran `make signoff SIGNOFF_FLAGS="--release -j 8"`, which
-passed the sign-off command's release bars and the project's own checks
-for every one (run R24, 135 minutes):
+1.4 is commit 801ffa7.** Its RTL mends three faults of release 1.3: a
+transfer whose address phase ended in the fabric reset's release was
+answered OKAY and never made, a record could merge ahead of a younger entry
+of its context so that the bank discarded the newest samples, and at
+150 MHz the core reset's stretch could end before the stale request toggle
+was cleared (design review, section 7; tests and mends in run R30). All
+four layouts were rebuilt from it. A clean clone of the repository built
+the four layouts to the same DEFs, byte for byte, as the working folder and
+ran `make signoff SIGNOFF_FLAGS="--release -j 8"`, which passed the
+sign-off command's release bars and the project's own checks for every one
+(run R31, 146 minutes):
 
     SIGNOFF PASS hawkweed_ecs: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS hawkweed_ecs_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
@@ -31,81 +38,82 @@ for every one (run R24, 135 minutes):
 four in the project's folder). The own checks: scan shift through all 24
 chains, the four-state reset check, the floorplan and scan check, the
 router-marker and slack check, and the equivalence proof of each routed
-netlist against its RTL. Releases 1.2 (commit a3d171a, run R20) and 1.1
-(commit 80d87be, run R18) hold the same base, production and grade
-layouts.
+netlist against its RTL. Release 1.3 (commit 91ec330, run R24) and the
+earlier releases hold the layouts of the unmended RTL.
 
 The grade's **low-power revision** (`signoff/hawkweed_ecs_150lp.toml`)
-draws 109.64 mW on the workload at 6.667 ns, against the goal of
-115.5 mW and the grade's 130.61 mW, with setup +0.193 ns and hold
-+0.086 ns, in the base's outline with its pins and pin order. Its RTL is
-the released RTL with clock gates on seven register groups that the
+draws 110.45 mW on the workload at 6.667 ns, against the goal of
+115.5 mW and the grade's 131.63 mW, with setup +0.067 ns and hold
++0.072 ns, in the base's outline with its pins and pin order. Its RTL
+is release 1.4's RTL with clock gates on seven register groups that the
 workload clocks in every cycle but rarely changes (2,944 flops, 168
-gates; profile R21, attempts and sign-off R23). Its two patched units are
-proven equal to the released ones from reset (`make
-lowpower-unit-equivalence`, run R23, added to its sign-off target after
-the release commit).
+gates; profile R21, attempts R23). Its two patched units, which the mends
+do not touch, are proven equal to the released ones from reset (`make
+lowpower-unit-equivalence`, part of its sign-off target, run R31).
 
-- At the commits of this work the base rebuilds to the same DEF and
-  netlist, byte for byte, as in releases 1.1 and 1.2, and the production
-  stepping and the grade to the same DEFs as in release 1.2.
-- The speed grade re-implements the frozen RTL at 6.667 ns in the base's
-  die and core, with its pins and pin order (profile R14, closure R15).
-  Its placement holds the bus corridor to 30% cell density, which keeps
-  channel 7's queues beside their bank and passes all 148 floorplan
-  targets (run R19).
-- The kit's full DRC deck ran on the production stepping alone (run R22)
-  and on the low-power revision alone, on release 1.3's layout (run R25):
-  no marker, so it has now run to the end with no marker on all four
-  revisions' layouts.
+- The base's placement holds the vector bus corridor to 30% cell density,
+  as the grade's does, which keeps channel 7's queues beside their bank and
+  passes all 147 floorplan targets (the grade 148); global routing leaves
+  4 gcell edges of the base over the router's adjusted capacity, all with
+  free tracks (run R30).
+- The speed grade re-implements the RTL at 6.667 ns in the base's die and
+  core, with its pins and pin order (profile R14, closure R15).
 - `make liberty-arcs` compares every port of each model with its worst
-  slack in the sign-off run's own timing and runs to the end on all four
-  revisions (integration notes, section 8). On the four runs of one
-  `make signoff` of commit 733a87b (run R29: SIGNOFF PASS for all four,
-  with release 1.3's figures) it ran to the end on every revision, with
-  the figures of the earlier runs.
+  slack in the sign-off run's own timing (integration notes, section 8).
+  On the four runs of R31 it ran to the end and passed on every revision
+  (2,747 ports compared, 2 clocks, 26 untimed in both).
 
-`signoff/pending` is empty. RTL freeze starts from commit 4159658.
+`signoff/pending` is empty. RTL freeze starts from commit 4159658; the
+three mends of release 1.4 are the RTL changes after it, each with its
+reason in its commit message.
 
 Still open, with their reasons:
 
 - The block carries no metal fill. Every routing layer is under the kit's
-  density minimum before fill (Metal1 30.9%, Metal2 15.5%, against 35%),
+  density minimum before fill (Metal1 30.8%, Metal2 16.1%, against 35%),
   which the chip's fill must cover (integration notes, section 9).
 - The release runs check the kit's main DRC rules only. The kit's full
-  deck, extra rules included (862 rules), ran to the end outside them: on
-  the base and the grade of release 1.2 (run R20, `make drc-full-base`,
-  `make drc-full-grade150`), on the production stepping, whose layout is
-  release 1.2's (run R22, `make drc-full-production DRC_FULL_JOBS=8`,
-  alone on the machine, 56 minutes), and on the low-power revision, whose
-  layout is release 1.3's (run R25, `make drc-full-grade150lp
-  DRC_FULL_JOBS=8`, alone, 98.5 minutes): no marker on any of the four.
+  deck, extra rules included (862 rules), has not run on release 1.4's
+  layouts, which are all new; it needs about an hour or more for each
+  revision alone on the machine (`make drc-full-base`, `make
+  drc-full-production`, `make drc-full-grade150`, `make
+  drc-full-grade150lp`). On the layouts of releases 1.2 and 1.3 it ran to
+  the end with no marker on all four revisions (runs R20, R22, R25).
   Density is not checked, since the block carries no fill (above), and
   the SRAM macros are the kit's and are not checked inside.
 - A trim change by a multiple of 4 is not detected by the bank's 2-bit tag,
   so samples from before it can be combined with newer ones. Run R09 bounds
   the error (interface section 6.1), and a reviewed 3-bit format was
   rejected (design review R3-1).
-- Mutant 94 is proven equivalent for its grid; mutant 7 stays undecided by
-  the equivalence checker (run R03).
-- In the base and the production stepping, channel 7's queues are placed
-  partly in the vector-bus corridor, about 600 um from bank 3, and global
-  routing leaves 19 gcell edges one or two tracks over the router's
-  adjusted capacity, 6 of them among those queues (run R07). Free tracks
-  remain and detailed routing is clean. The grade's held corridor (run
-  R19) cures this, but the two revisions are released and keep their
-  layouts.
-- The hand-off views and sign-off extract with different engines. With the
-  via resistance fixed and a 30 ps margin on every clock uncertainty of the
-  hand-off constraints, every view of all four revisions is pessimistic
-  at its worst path (`make handoff-compare`, runs R20 and R23), but among
-  sign-off's 1,000 worst endpoints, 47 to 94 of each revision stay
-  optimistic at the slow corner in setup by up to 24 ps, and 1 to 24 in
-  hold by up to 48 ps, all with more slack than the worst (integration
-  notes, section 8).
-- The released RTL against the low-power revision's whole netlist is
-  undecided by the equivalence checker (`make lowpower-rtl-equivalence`,
-  three tries, exit 2, run R23). The patch changes two units, and each
+- In the low-power grade's draw of run R31, the mutation check (93.33%
+  caught, at least 85% needed) left a third survivor: bit 21 of channel 1's
+  register read data stuck at 0. Only UPDATES, a 32-bit counter, sets that
+  bit, after 2,097,152 trim requests, which no bench run reaches. No test
+  for it has been written yet; one needs a counter value above 2^21 within
+  the bench's time.
+- Two mutants survive the sign-off command's mutation check and change
+  nothing at the ports: a grid's AHB wait counter without reset, proven
+  equivalent for its grid, and channel 6's fall trim delay line without
+  reset, which the equivalence checker leaves undecided (run R03, where
+  they are numbered 94 and 7; in run R31's draw 94 and 8).
+- Global routing leaves gcell edges over the router's adjusted capacity:
+  4 in the base, 27 in the grade and 22 in the low-power grade (run R30).
+  All have free tracks, and detailed routing is clean.
+- The hand-off views and sign-off extract with different engines, and
+  every clock uncertainty of the hand-off constraints carries a 30 ps
+  margin. `make handoff-compare` fails on the low-power grade of release
+  1.4: its slow view reads the worst setup slack in mode func as +0.078 ns,
+  11 ps above sign-off's +0.067 ns (run R31), so the chip team must take
+  the slow model of that revision as up to 11 ps optimistic until a larger
+  margin is handed off. The other three views are pessimistic at their
+  worst path, but among sign-off's 1,000 worst endpoints 66 to 130 stay
+  optimistic at the slow corner in setup by up to 112 ps (the grade's bank
+  3 reads, +0.377 ns or more) and 2 to 24 in hold by up to 81 ps, all with
+  more slack than the worst (integration notes, section 8).
+- The released RTL against the low-power revision's whole netlist was
+  undecided by the equivalence checker on release 1.3 (`make
+  lowpower-rtl-equivalence`, three tries, exit 2, run R23), and it has not
+  been tried on release 1.4. The patch changes two units, and each
   patched unit is proven equal to the released one from its reset on
   (`make lowpower-unit-equivalence`, with a reset release taken as settled
   at the clock edge, which sign-off's recovery and removal checks cover);
@@ -122,38 +130,43 @@ Still open, with their reasons:
   them it is estimated at 2,135 s from R28's step times, of which the
   sign-off command's routing check of the base takes 872 s.
 - A net that the production ECO splits makes its near loads faster, which
-  the ECO's restore rule does not see. The lowest such endpoint lost 165 ps
-  and ends at +0.090 ns, 29 ps above the input's worst, and the hold
-  comparison of run R16 checks every such endpoint.
+  the ECO's restore rule does not see. On release 1.3's layout the lowest
+  such endpoint lost 165 ps and ended at +0.090 ns (run R16); the hold
+  comparison has not been run on release 1.4's ECO, whose sign-off hold
+  slack is +0.055 ns.
+- The production ECO script's comment gives the hold margin of release
+  1.3's base (64 ps at 60 ps of uncertainty); its own timing of release
+  1.4's base gives +0.051 ns, and it still runs no hold repair, since no
+  endpoint misses hold.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result of each revision, from the sign-off command of the release run R24
-(commit 91ec330) at the slow corner with 5% OCV, hold also at the fast
-corner. The base, production and grade figures are those of releases 1.1
-and 1.2 (runs R18 and R20).
+result of each revision, from the sign-off command of the release run R31
+(commit 801ffa7) at the slow corner with 5% OCV, hold also at the fast
+corner; the port figures are each interface's worst setup slack in that
+run's timing, port by port (integration notes, section 4).
 
 | Target | Limit | Base | Production | Grade (150 MHz) | Low-power grade |
 |---|---|---|---|---|---|
-| core clock | 130 MHz (7.692 ns); grade and low-power grade 150 MHz (6.667 ns); setup uncertainty 0.25 ns | setup slack +0.547 ns | +0.567 ns | +0.242 ns | +0.193 ns |
+| core clock | 130 MHz (7.692 ns); grade and low-power grade 150 MHz (6.667 ns); setup uncertainty 0.25 ns | setup slack +0.302 ns | +0.351 ns | +0.348 ns | +0.067 ns |
 | fabric clock | 50 MHz, uncertainty 0.6 ns | included above | included above | included above | included above |
-| scan shift | 25 MHz, chains of at most 1,000 | 23 x 849 on core_clk, 1 x 76 on fab_clk; shift simulation passes | same chains; passes | same chains; passes | same chains; passes |
-| hold | base 40 ps, the others 60 ps uncertainty | +0.081 ns | +0.061 ns | +0.088 ns | +0.086 ns |
-| port budgets | 3.5 / 3.8 / 3.1 / 9 ns | met, worst +1.408 ns (trims) | met, worst +1.661 ns (trims) | met, worst +0.542 ns (trims) | met, worst +0.544 ns (trims) |
-| max transition | base 1.2 ns, the others 0.8 ns | met | met | met | met |
-| ECO change | at most 3% of cells, hold buffers under 2% of area, a few rows | n/a | 0.267%, none added (base's 0.772%), 14.88 um | n/a | n/a |
-| outline | about 2:1, within 7 mm2, die at most 5,250,000 um2 | 3,208.8 x 1,617.8 um, 5.19 mm2 | same (frozen check) | same, pins and pin order too (frozen check) | same, pins and pin order too (frozen check) |
-| starting utilization | 62%; grade: the base's core | 61.98% placed | n/a | 62.03% in the base's core | 60.94% in the base's core (64.80% after placement; run R25) |
+| scan shift | 25 MHz, chains of at most 1,000 | 23 x 849 on core_clk, 1 x 79 on fab_clk; shift simulation passes | same chains; passes | same chains; passes | same chains; passes |
+| hold | base 40 ps, the others 60 ps uncertainty | +0.075 ns | +0.055 ns | +0.075 ns | +0.072 ns |
+| port budgets | 3.5 / 3.8 / 3.1 / 9 ns | met, worst +0.420 ns (trims) | met, worst +0.421 ns (trims) | met, worst +0.691 ns (trims) | met, worst +0.550 ns (trims) |
+| max transition | base 1.2 ns, the others 0.8 ns | met (worst 1.104 ns) | met (0.670 ns) | met (0.620 ns) | met (0.640 ns) |
+| ECO change | at most 3% of cells, hold buffers under 2% of area, a few rows | n/a | 0.207%, none added (base's 0.288%), 14.82 um | n/a | n/a |
+| outline | about 2:1, within 7 mm2, die at most 5,250,000 um2 | 3,209.3 x 1,617.8 um, 5.19 mm2 | same (frozen check) | same, pins and pin order too (frozen check) | same, pins and pin order too (frozen check) |
+| starting utilization | 62%; grade: the base's core | 61.97% at the floorplan | n/a | 62.04% in the base's core | 60.95% in the base's core (64.81% after placement) |
 | pins and layers | south, north, west sides; signals Metal1 to TopMetal1 | floorplan check passes, sign-off routing layers met | same | same | same |
-| static IR drop | 3% per rail | 0.44% (5.2 mV) | 0.43% (5.2 mV) | 0.43% (5.1 mV) | 0.37% (4.4 mV) |
+| static IR drop | 3% per rail | 0.30% (3.7 mV) | 0.30% (3.7 mV) | 0.38% (4.5 mV) | 0.35% (4.2 mV) |
 | trim latency | at most 4 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles |
 | vector bus latency | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
 | throughput | 8 edges per channel-cycle, 4 updates per cycle | 8.000 and 4.000 | same | same | same |
-| size | about 95,000 cells, 12 SRAMs | 96,495 synthesized cells, 12 macros | same netlist plus 241 cells | 96,959 synthesized cells, 12 macros | 90,095 synthesized cells (no hold multiplexers on 2,944 gated flops), 12 macros |
-| DRC, LVS | clean | clean (kit's full deck, extra rules too) | clean (kit's full deck, extra rules too, run R22) | clean (kit's full deck, extra rules too) | clean (kit's full deck, extra rules too, run R25) |
-| equivalence | to the RTL | checker: full proof; sign-off `rtl`: all but 75 of 62,171 points proved | checker: full proof; sign-off `rtl`: all but 75 of 62,171 points proved | checker: full proof; sign-off `rtl`: all but 72 of 62,171 points proved | checker: full proof against the patched RTL; sign-off `rtl`: all but 75 of 62,171 points proved |
-| power (workload) | low-power grade at most 115.5 mW; others none | 115.47 mW | 115.46 mW | 130.61 mW | 109.64 mW, goal at most 115.5 mW |
+| size | about 95,000 cells, 12 SRAMs | 96,635 synthesized cells, 12 macros | same netlist plus 187 cells | 96,953 synthesized cells, 12 macros | 90,120 synthesized cells (no hold multiplexers on 2,944 gated flops), 12 macros |
+| DRC, LVS | clean | clean (kit's main rules) | clean (kit's main rules) | clean (kit's main rules) | clean (kit's main rules) |
+| equivalence | to the RTL | checker: full proof; sign-off `rtl`: all but 76 of 62,180 points proved | checker: full proof; sign-off `rtl`: all but 76 of 62,180 points proved | checker: full proof; sign-off `rtl`: all but 72 of 62,180 points proved | checker: full proof against the patched RTL; sign-off `rtl`: all but 73 of 62,180 points proved |
+| power (workload) | low-power grade at most 115.5 mW; others none | 115.49 mW | 115.47 mW | 131.63 mW | 110.45 mW, goal at most 115.5 mW |
 
 Equivalence rests on two checks. The equivalence checker proves the
 routed netlist equal to a reference that synthesis' reader writes from the
@@ -163,8 +176,9 @@ whose certificate its checker accepts (tools/README.rst, section 4). The
 sign-off command's `rtl` check reads the RTL on its own and pairs
 registers. It proves all but the points in the table, which are the
 trim calculation's `s1_dividend` and `s1_negative` bits in every bank and
-three `part_sum_q` bits of channel 4, and those rest on its 64 random runs
-of 20,000 cycles, not on a proof.
+`part_sum_q` bits of one channel's reduction (four in the base and the
+production stepping, one in the low-power grade), and those rest on its 64
+random runs of 20,000 cycles, not on a proof.
 
 ## Use
 
