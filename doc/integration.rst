@@ -12,21 +12,20 @@ two revisions, the base and the production stepping, which is an ECO of
 the base's routed database, in a 150 MHz speed grade that drops into the
 base's slot (section 11) and in the grade's low-power revision (section
 12). These notes describe release 1.4, whose RTL mends the three faults
-listed in the Hawkweed-ECS design review, section 7. Figures marked R30 are
-read from the flow's own reports of the release 1.4 layouts. Figures
-marked with an earlier run come from layouts of earlier releases, whose
-RTL lacks those mends, and the sign-off figures among them (R20, R23 and
-R29) are those of releases 1.2 and 1.3. The sign-off of the release 1.4
-layouts is run R31.
+listed in the Hawkweed-ECS design review, section 7. Its figures are
+marked R30 where the flow's own reports of the release 1.4 layouts give
+them and R31 where the sign-off of those layouts gives them. A figure
+marked with an earlier run comes from the layout of an earlier release,
+whose RTL lacks those mends.
 
 1. Outline and pins
 ===================
 
 The die is 3,209.28 x 1,617.84 um (5.192 mm2) with a core of 3,189.12 x
 1,595.16 um (5.087 mm2) in every revision (R30). Pins lie on three sides,
-as the table below gives. The production stepping and the speed grade have
-the same outline, pins and pin order, which sign-off's frozen check holds
-against the base.
+as the table below gives. The production stepping, the speed grade and its
+low-power revision have the base's outline, pins and pin order, which
+sign-off's frozen check confirms (R31).
 
 .. table:: Pin sides
 
@@ -47,10 +46,21 @@ Signals route on Metal2 to TopMetal1. TopMetal2 is left to the chip.
 The block's supply pins are its TopMetal2 horizontal straps (4.0 um wide,
 75.6 um pitch). The chip's grid must connect every strap from above or at
 the strap ends. The static drop limit is 3% of the supply per rail. The
-block's own drop, fed over its 21 TopMetal2 pin shapes rather than the
-chip's bumps, was 0.44% (5.2 mV) in the base, 0.43% (5.2 mV) in the
-production stepping and 0.43% (5.1 mV) in the speed grade (R20), which
-leaves the rest of the budget to the chip's grid.
+table below gives the block's own static drop, fed over its 21 TopMetal2
+pin shapes rather than the chip's bumps, which leaves the rest of the
+budget to the chip's grid (R31). The largest drop of every revision lies at
+the east edge of the block.
+
+.. table:: Static drop of each rail
+
+   ==========  ================  ================
+   Revision    VDD               VSS
+   ==========  ================  ================
+   base        0.30% (3.65 mV)   0.27% (3.29 mV)
+   production  0.30% (3.65 mV)   0.27% (3.29 mV)
+   grade       0.38% (4.51 mV)   0.22% (2.59 mV)
+   low-power   0.35% (4.21 mV)   0.21% (2.48 mV)
+   ==========  ================  ================
 
 3. Clocks
 =========
@@ -99,33 +109,48 @@ differs from the base's by at most 2 ps, as the table below gives.
 Input and output delays count from the mean register clock arrival of
 their clock. The written constraints name one register clock pin per clock
 as the reference. The table below gives each interface's budget and the
-worst setup slack at the slow corner in mode func (R20; the low-power
-revision from its sign-off run of R23, timed again port by port by
-``flow/port_slack.tcl``; the runs of R29 give the same figures for all
-four, as their Liberty arc checks below show).
+worst setup slack over its ports at the slow corner in mode func, timed
+again port by port by ``flow/port_slack.tcl`` from each revision's
+sign-off run (R31).
 
 .. table:: Port budgets
 
    =============  =====  ==========  =========  ==========  ===============  ============
    Interface      Clock  External    Base       Production  Grade (150 MHz)  Low-power
    =============  =====  ==========  =========  ==========  ===============  ============
-   ``ch_ctx*``    core   3.5 ns in   +2.512 ns  +2.505 ns   +1.451 ns        +1.473 ns
-   ``ch_edge_*``  core   3.5 ns in   +2.215 ns  +2.208 ns   +1.383 ns        +1.447 ns
-   ``ch_trim_*``  core   3.8 ns out  +1.408 ns  +1.661 ns   +0.542 ns        +0.544 ns
-   ``vec_in``     core   3.1 ns in   +2.891 ns  +2.884 ns   +1.808 ns        +1.750 ns
-   ``vec_out``    core   3.1 ns out  +3.291 ns  +3.292 ns   +2.251 ns        +2.275 ns
-   ``ahb_*`` in   fab    9.0 ns in   +8.187 ns  +8.189 ns   +8.356 ns        +8.203 ns
-   ``ahb_*`` out  fab    9.0 ns out  +8.209 ns  +8.208 ns   +8.517 ns        +8.354 ns
+   ``ch_ctx*``    core   3.5 ns in   +2.458 ns  +2.545 ns   +1.427 ns        +1.458 ns
+   ``ch_edge_*``  core   3.5 ns in   +2.578 ns  +2.578 ns   +1.384 ns        +1.169 ns
+   ``ch_trim_*``  core   3.8 ns out  +0.420 ns  +0.421 ns   +0.691 ns        +0.550 ns
+   ``vec_in``     core   3.1 ns in   +2.966 ns  +2.966 ns   +1.745 ns        +1.809 ns
+   ``vec_out``    core   3.1 ns out  +3.443 ns  +3.444 ns   +2.216 ns        +2.404 ns
+   ``ahb_*`` in   fab    9.0 ns in   +8.355 ns  +8.355 ns   +8.347 ns        +8.164 ns
+   ``ahb_*`` out  fab    9.0 ns out  +8.275 ns  +8.135 ns   +8.175 ns        +8.279 ns
    =============  =====  ==========  =========  ==========  ===============  ============
 
-The worst setup slack over every mode and corner is +0.547 ns in the
-base, +0.567 ns in the production stepping and +0.242 ns
-in the speed grade at 6.667 ns. The worst hold slack at the fast corner is
-+0.081 ns in the base at 40 ps of uncertainty, +0.061 ns in
-the production stepping, +0.088 ns in the speed grade and +0.086 ns in its
-low-power revision (+0.193 ns setup) at 60 ps, on
-channel inputs, the vector bus or, in the grade, channel 7's context
-delay line.
+The table below gives each revision's worst setup slack over every mode
+and corner, which lies at the slow corner in mode func, and its worst hold
+slack, which lies at the fast corner (R31). Hold is timed with 40 ps of
+uncertainty in the base and 60 ps in the other revisions.
+
+.. table:: Worst slack and its endpoint
+
+   ==========  =========  ====================================  =========  =======================================
+   Revision    Setup      Setup endpoint                        Hold       Hold endpoint
+   ==========  =========  ====================================  =========  =======================================
+   base        +0.302 ns  ``g_chan[5].regs.bus_rdata[2]``       +0.075 ns  ``g_chan[3].chan_in.ctx_q[3]``
+   production  +0.351 ns  ``g_bank[1].bank.b1_addr[2]``         +0.055 ns  ``g_chan[3].chan_in.ctx_q[3]``
+   grade       +0.348 ns  ``g_bank[3].bank.b3_read_data[16]``   +0.075 ns  ``g_chan[3].grid.sram.macro/B_DIN[9]``
+   low-power   +0.067 ns  ``g_bank[3].bank.b3_read_data[17]``   +0.072 ns  ``g_chan[0].chan_in.edge_meas_q[8]``
+   ==========  =========  ====================================  =========  =======================================
+
+The base's worst setup path runs from the bridge's address register to
+channel 5's register read data, and the production stepping's from
+channel 3's fall queue to bank 1's address. In the grade and its
+low-power revision it is bank 3's read. Hold is worst on channel 3's
+context input (``ch_ctx[27]``) in the base and the production stepping, on
+the write data of channel 3's grid SRAM in the grade, and on the scan path
+from ``scan_in[0]`` into channel 0's edge registers in the low-power
+revision.
 
 5. Resets
 =========
@@ -204,9 +229,11 @@ below gives the cells that the ECO changes among the base's 118,474 (R30).
    ==========================================  ===========================
 
 The largest move is 14.82 um, of a resized NOR gate (R30). Setup is met at
-every corner with the base's uncertainties. The netlist is proven
-equivalent to the same RTL, and ports, pins, outline, macros, power grid
-and clock tree are unchanged, so the same abstract serves both revisions.
+every corner with the base's setup uncertainties, by +0.351 ns at worst.
+The equivalence checker proves the stepping's netlist equivalent to the
+RTL with ``scan_en`` and ``scan_mode`` at 0, and sign-off's frozen check
+finds no change against the base in ports, pins, pin order, outline, clock
+tree or logic (R31).
 
 8. Hand-off views
 =================
@@ -245,72 +272,101 @@ uncertainty of the handed-off SDC is raised by a correlation margin of
 plain timer, one corner a session as they are written, and compares them
 with the revision's last sign-off run over sign-off's 1,000 worst endpoints
 of each mode, corner and check; it fails if a worst view slack is above
-sign-off's. On the R20 views, as view minus sign-off:
+sign-off's. Against run R31 it passed on the base, the production
+stepping and the grade, and failed on the low-power revision, whose worst
+view slack at the slow corner in setup is 11 ps above sign-off's. The
+table below gives each worst view slack minus sign-off's.
 
-.. table:: Worst view slack against sign-off's, mode func, R20 (low-power grade R23), ns
+.. table:: Worst view slack minus sign-off's, mode func, R31, ns
 
    =======  =====  ========  ==========  ========  =========
    Corner   Check  Base      Production  Grade     Low-power
    =======  =====  ========  ==========  ========  =========
-   slow     setup  -0.121    -0.114      -0.085    -0.145
-   slow     hold   -0.031    -0.028      -0.045    -0.035
-   typical  setup  -0.012    -0.021      -0.062    -0.034
-   typical  hold   -0.034    -0.033      -0.038    -0.023
-   fast     setup  -0.018    -0.023      -0.050    -0.034
-   fast     hold   -0.022    -0.023      -0.041    -0.030
+   slow     setup  -0.161    -0.056      -0.096    +0.011
+   slow     hold   -0.009    -0.009      -0.025    -0.057
+   typical  setup  -0.013    -0.012      -0.078    -0.045
+   typical  hold   -0.023    -0.023      -0.031    -0.034
+   fast     setup  -0.020    -0.020      -0.046    -0.038
+   fast     hold   -0.034    -0.034      -0.028    -0.021
    =======  =====  ========  ==========  ========  =========
 
-Every view is pessimistic at its worst path. Endpoint by endpoint, none of
-the 1,000 worst is optimistic at the fast corner, but at the slow corner
-47 to 68 are optimistic in setup by up to 24 ps, and 8 to 24 in hold by up
-to 48 ps, all with more slack than the worst (bank reads with +0.555 ns
-or more, the grid SRAMs' byte-mask pins with +0.289 ns or more). A bank
-read is launched by the bank's early clock branch and captured at the end
-of the register tree, and the flow's extraction gives clock nets 8.3% more
-capacitance than sign-off's, so the capture clock comes later in the
-views. At the typical corner up to 65 endpoints are optimistic by up to
-13 ps. In the low-power grade's views (R23), 94 of the 1,000 worst are
-optimistic at the slow corner in setup by up to 15 ps (bank 3's reads,
-+0.487 ns or more) and one in hold by 9 ps, and in mode ``shift`` 96 by up
-to 36 ps, on scan outputs with over 26 ns of slack. The chip team should time paths into and out of the block with the
-views' worst slack in mind, not endpoint by endpoint at the slow corner
-(run R20). The bridge crossings under ``set_max_delay`` take no clock
-uncertainty, so in mode ``shift`` the views read them up to 7 ps over
-sign-off. The Liberty models carry no margin.
+Every view but the low-power revision's setup at the slow corner is
+pessimistic at its worst path. Endpoint by endpoint, none of the 1,000
+worst in mode func is optimistic at the fast corner or in setup at the
+typical corner, and at most two are optimistic in hold at the typical
+corner, by up to 7 ps. The table below gives the optimistic
+endpoints at the slow corner, with the largest excess of view over
+sign-off and the lowest sign-off slack among them (R31).
 
-``make liberty-arcs`` compares every port's arc of each slow model with
-the figure that the revision's sign-off run implies at the same port. The
-run's netlist, parasitics and applied constraints are timed again, one
-corner a session, by ``flow/port_slack.tcl``, which writes every port's
-worst setup slack. For an input, the implied setup to the clock port is
-T - (L + B + slack), with L the mean register clock arrival and B the
-budget. For an output, the implied clock to output is T + L - B - U -
-slack, with U the setup uncertainty. The check fails where a port is timed
-in one and not in the other, or is missing from one; on all four
-revisions it compared 2,747 ports (the two resets by their delay limit),
-found the two clock ports as clocks in both and 26 ports untimed in both
-(the 24 unread AHB inputs, ``scan_en`` and ``scan_mode``), and passed
-(all four on the runs of one ``make signoff`` of commit 733a87b, run
-R29: the base's, the production stepping's and the grade's tables equal
-to those of R27 byte for byte, and so to the release 1.2 runs of R20, and
-the low-power grade's figures equal to those of its run of R23). The models hold neither the uncertainty nor the
-port driver, and sign-off adds a 5% derate, so on inputs its figures are
-larger:
+.. table:: Optimistic endpoints among sign-off's 1,000 worst, mode func, slow corner
+
+   ==========  =====  =========  =======  ============  ================
+   Revision    Check  Endpoints  Largest  Lowest slack  Sign-off's worst
+   ==========  =====  =========  =======  ============  ================
+   base        setup  67         21 ps    +0.759 ns     +0.302 ns
+   base        hold   24         81 ps    +0.286 ns     +0.201 ns
+   production  setup  66         21 ps    +0.760 ns     +0.351 ns
+   production  hold   24         81 ps    +0.266 ns     +0.181 ns
+   grade       setup  130        112 ps   +0.348 ns     +0.348 ns
+   grade       hold   2          1 ps     +0.359 ns     +0.265 ns
+   low-power   setup  109        27 ps    +0.067 ns     +0.067 ns
+   low-power   hold   20         29 ps    +0.277 ns     +0.236 ns
+   ==========  =====  =========  =======  ============  ================
+
+In the base and the production stepping the optimistic setup endpoints are
+bank reads, channel read data and trim outputs, and the optimistic hold
+endpoints are the bank macros' data and address inputs, all with more
+slack than the worst. In the grade, 128 of the 130 are bank 3's reads, and
+sign-off's worst endpoint is among them: the views read
+``g_bank[3].bank.b3_read_data[16]`` at +0.456 ns against +0.348 ns,
+while their own worst (+0.253 ns) lies on channel 1's grid
+(``g_chan[1].grid.substitute_pending``, +0.439 ns in sign-off). In the
+low-power revision, 108 of the 109 are bank reads, and the views read
+sign-off's worst endpoint, ``g_bank[3].bank.b3_read_data[17]``, at
++0.078 ns against +0.067 ns, which is also their own worst. Its optimistic
+hold endpoints are scan and SRAM inputs of the grids and channels, all
+with more slack than the worst. A bank read is launched by the bank's
+early clock branch and captured at the end of the register tree, and the
+flow's extraction gives clock nets 8.3% more capacitance than sign-off's,
+so the capture clock comes later in the views. The chip team should time
+paths into and out of the block with the views' worst slack in mind, not
+endpoint by endpoint at the slow corner, and for the low-power revision
+with sign-off's worst setup slack (section 4), which its views exceed. In
+mode ``shift`` the same bank reads are optimistic, as are a few scan
+outputs with over 26 ns of slack. The bridge crossings under
+``set_max_delay`` take no clock uncertainty, so in mode ``shift`` the
+views read them up to 16 ps over sign-off. The Liberty models carry no
+margin.
+
+``make liberty-arcs`` compares every port's arc of each slow model with the
+figure that the revision's sign-off run implies at the same port. The run's
+netlist, parasitics and applied constraints are timed again, one corner a
+session, by ``flow/port_slack.tcl``, which writes every port's worst setup
+slack. For an input, the implied setup to the clock port is T - (L + B +
+slack), with L the mean register clock arrival and B the budget. For an
+output, the implied clock to output is T + L - B - U - slack, with U the
+setup uncertainty. The check fails where a port is timed in one and not in
+the other, or is missing from one. On all four revisions it compared 2,747
+ports (the two resets by their delay limit), found the two clock ports as
+clocks in both and 26 ports untimed in both (the 24 unread AHB inputs,
+``scan_en`` and ``scan_mode``), and passed (R31). The models hold neither
+the uncertainty nor the port driver, and sign-off adds a 5% derate, so on
+inputs its figures are larger, as the table below gives (R31).
 
 .. table:: Liberty minus sign-off per interface, slow corner, lowest to highest over its ports, ns
 
    ==================  =====  ===============  ===============  ===============  ===============
    Interface           Ports  Base             Production       Grade            Low-power
    ==================  =====  ===============  ===============  ===============  ===============
-   ``ch_ctx*`` in      64     -0.465 / -0.369  -0.451 / -0.359  -0.410 / -0.301  -0.416 / -0.324
-   ``ch_edge_*`` in    1792   -0.470 / -0.281  -0.456 / -0.266  -0.411 / -0.305  -0.399 / -0.286
-   ``vec_in`` in       320    -0.441 / -0.369  -0.439 / -0.368  -0.408 / -0.346  -0.436 / -0.357
-   ``ahb_*`` in        39     -0.613 / -0.581  -0.613 / -0.582  -0.536 / -0.504  -0.467 / -0.436
-   ``scan_in`` in      24     -0.606 / -0.252  -0.606 / -0.248  -0.534 / -0.220  -0.459 / -0.326
-   ``ch_trim_*`` out   128    -0.103 / +0.039  -0.094 / +0.024  -0.139 / -0.022  -0.114 / -0.032
-   ``vec_out`` out     320    -0.079 / +0.002  -0.080 / +0.001  -0.098 / -0.022  -0.099 / +0.005
-   ``ahb_*`` out       34     -0.137 / -0.012  -0.134 / -0.012  -0.173 / -0.100  -0.285 / -0.196
-   ``scan_out`` out    24     -0.186 / +0.004  -0.178 / +0.003  -0.151 / +0.011  -0.242 / -0.019
+   ``ch_ctx*`` in      64     -0.375 / -0.250  -0.375 / -0.250  -0.517 / -0.409  -0.420 / -0.354
+   ``ch_edge_*`` in    1792   -0.380 / -0.298  -0.380 / -0.299  -0.509 / -0.421  -0.427 / -0.346
+   ``vec_in`` in       320    -0.407 / -0.324  -0.408 / -0.324  -0.527 / -0.454  -0.458 / -0.363
+   ``ahb_*`` in        39     -0.465 / -0.444  -0.465 / -0.444  -0.507 / -0.475  -0.597 / -0.561
+   ``scan_in`` in      24     -0.461 / -0.041  -0.461 / -0.043  -0.513 / -0.324  -0.594 / -0.338
+   ``ch_trim_*`` out   128    -0.177 / -0.015  -0.177 / -0.016  -0.014 / +0.100  -0.097 / +0.015
+   ``vec_out`` out     320    -0.090 / -0.013  -0.091 / -0.013  +0.037 / +0.113  -0.056 / +0.026
+   ``ahb_*`` out       34     -0.262 / -0.144  -0.262 / -0.144  -0.211 / -0.129  -0.148 / -0.054
+   ``scan_out`` out    24     -0.226 / +0.028  -0.226 / +0.028  -0.178 / +0.112  -0.135 / -0.022
    ==================  =====  ===============  ===============  ===============  ===============
 
 The model figures are in ns at 40 ps transitions and a 10 fF load.
@@ -371,7 +427,11 @@ for information.
 ======================
 
 Every sign-off run checks each GDS with the kit's main rules, and the
-release configurations leave the kit's extra rules out for run time.
+release configurations leave the kit's extra rules out for run time. In
+run R31 sign-off's drc check passed on all four revisions: the 590 rules
+of the main deck gave no marker, and no shape or cell differs between the
+GDS and the database. The SRAM macros are black boxes that the check does
+not enter, and density is not checked (section 9).
 ``make drc-full`` runs sign-off's drc check with them on each revision's
 GDS, from a copy of the revision's configuration with ``extra_rules``
 set. It ran first on the layouts of release 1.0 (commit 1a7178f), with four
@@ -402,8 +462,7 @@ release 1.2 layouts of the base, the production stepping and the grade
 and on the release 1.3 layout of the low-power revision. It has not run on
 the release 1.4 layouts, whose DEF sha256 begins with 8501fd9ad9fecb05
 (base), 7f3b99a2c6613aa3 (production), 12ca8249a8b11cb6 (grade) and
-6e5414c3ee178f1c (low-power). The sign-off runs of releases 1.2 and 1.3
-pass the main rules on every revision.
+6e5414c3ee178f1c (low-power).
 
 11. 150 MHz speed grade
 =======================
@@ -446,11 +505,10 @@ buffers and bank 2 one stage below them. The branches are built of
 ``sg13g2_buf_16`` every 700 um. The chip's tree treats the grade's
 ``core_clk`` as one sink with the insertion delay above.
 
-The grade's port slack per interface is in the table of section 4. Its
-worst setup path is bank 3's read (+0.242 ns), and its power on the
-workload is 130.61 mW at the typical corner against 115.47 mW for the base
-(R20). Its static drop is 0.43% (5.1 mV) on VDD and 0.23% (2.8 mV) on VSS,
-fed over its own supply pins (section 2).
+The grade's port slack and worst paths are given in section 4 and its
+static drop in section 2. Its power on the workload is 131.63 mW at the
+typical corner, against 115.49 mW for the base and 115.47 mW for the
+production stepping (R31).
 
 12. Low-power revision of the 150 MHz grade
 ===========================================
@@ -459,15 +517,15 @@ The low-power revision is the speed grade with clock gates on seven
 register groups that the workload clocks in every cycle but rarely
 changes: the lane accept and reject counters, the update and drop counters
 and the read data of each channel's registers, and each grid's override
-value (2,944 flops behind 168 new gates; run R23). Each gate's enable is
-the register's load condition in the released RTL, with ``scan_en`` on the
+value (2,944 flops behind 168 new gates, as run R23 counted them). Each
+gate's enable is the register's load condition in the released RTL, with ``scan_en`` on the
 gate's test enable, so every register holds the same value in every cycle,
 and every counter and register read gives the same word in the same cycle
 as in the grade. Period, limits, port budgets, latencies, scan chains,
-outline, pins and pin order are the grade's (``[frozen]`` against the
-base's layout passes). Only its hold multiplexers go, so synthesis gives
-90,132 cells against the grade's 96,965 (R30). Sign-off gives 2.308 mm2 of
-cell area against the grade's 2.346 (R23, R20). Its starting
+outline, pins and pin order are the grade's (section 1). Only its hold
+multiplexers go, so synthesis gives 90,132 cells against the grade's
+96,965 (R30). Sign-off gives 2.305 mm2 of cell area against the grade's
+2.345 mm2 (R31). Its starting
 utilization in the base's core, counted as the floorplan counts it (scan
 flops, cells and macros over the core), is 60.95%, against 62.04% for the
 grade, and its placed layout reaches 64.81%
@@ -479,24 +537,27 @@ It is built by ``make lowpower`` into ``build/grade150lp``: the patch
 flow runs on it with the grade's constraints and settings and those of
 ``grade150lp/settings.tcl`` (none differ yet). ``make signoff-lowpower``
 signs it off with ``signoff/hawkweed_ecs_150lp.toml``, whose locked limits
-are the grade's plus ``power_mw`` at most 115.5. Its routed netlist is
-proven equal to the patched RTL, and the two patched units to the released
-ones from reset (``make lowpower-unit-equivalence``); a proof of the
-released RTL against the whole netlist was not decided (run R23).
+are the grade's plus ``power_mw`` at most 115.5. The equivalence checker
+proves its routed netlist equivalent to the patched RTL with ``scan_en``
+and ``scan_mode`` at 0, and the two patched units (``ecs_chan_regs`` and
+``ecs_grid``) equivalent to the released ones from a reset with
+``scan_en`` at 0 (``make lowpower-unit-equivalence``, R31). A proof of the
+released RTL against the whole netlist, tried in run R23, was not decided.
 
-.. table:: Power on the workload by class, typical corner, mW (runs R21, R23)
+The table below gives the power on the workload by the classes of
+sign-off's power check, in mode func at the typical corner (R31).
 
-   ======================================================  ======  ==============
-   Class                                                   Grade   Low-power
-   ======================================================  ======  ==============
-   Scan flops                                              74.11   57.16
-   Clock tree leaf buffers                                 22.08   18.85
-   SRAM macros                                             19.17   19.17
-   Clock tree trunk, root-delay and bank branch buffers    8.65    7.62
-   Logic, repair and port buffers, antenna and fill        5.59    5.44
-   Clock gates                                             1.00    1.41
-   Total (``power_mw``)                                    130.61  109.64
-   ======================================================  ======  ==============
+.. table:: Power on the workload by class, mW
+
+   ==================================================  ======  =========
+   Class                                               Grade   Low-power
+   ==================================================  ======  =========
+   Sequential cells (``sequential_power_mw``)          74.16   57.19
+   Clock tree buffers and gates (``clock_power_mw``)   32.80   28.70
+   SRAM macros (``macro_power_mw``)                    19.17   19.17
+   Combinational cells (``combinational_power_mw``)    5.50    5.39
+   Total (``power_mw``)                                131.63  110.45
+   ==================================================  ======  =========
 
 The revision's clock report (``make clock-report-grade150lp``) gives the
 insertion delay and skew below (R30).
@@ -515,12 +576,10 @@ insertion delay and skew below (R30).
 
 The bank macros are clocked 1.142 to 1.318 ns ahead of the register mean
 at the slow corner (0.471 to 0.556 ns at fast), bank 3 the least, and all
-four branches tap the tree one stage below the root delay (R30). The worst
-setup slack over every mode and corner is +0.193 ns, the worst hold slack
-+0.086 ns at the fast corner, and the static drop is 0.37% (4.4 mV) on VDD
-and 0.27% (3.3 mV) on VSS (R23). The port slack per interface is in the
-table of section 4. The chip treats the revision as a drop-in for the
-grade and the base, with 21 mW less on the board's supply than the grade.
+four branches tap the tree one stage below the root delay (R30). Its port
+slack and worst paths are given in section 4 and its static drop in
+section 2. The chip treats the revision as a drop-in for the grade and the
+base, with 21.2 mW less on the board's supply than the grade (R31).
 
 13. Known limits
 ================
@@ -537,12 +596,18 @@ grade and the base, with 21 mW less on the board's supply than the grade.
   leaves gcell edges over the router's adjusted capacity, all with free
   tracks: 4 in the base, 27 in the speed grade and 22 in its low-power
   revision (R30).
-- A net that the production ECO splits makes its near loads faster; the
-  lowest such endpoint lost 165 ps and ends at +0.090 ns (run R16).
+- A net that the production ECO splits makes its near loads faster. In
+  the production layout of run R16 the lowest such endpoint lost 165 ps
+  and ended at +0.090 ns.
 - The low-power revision leaves the grids' response read data ungated,
   and the released RTL is proven equal to it unit by unit, not in one
-  proof of the top (run R23).
-- The hand-off views differ from sign-off net by net; the 30 ps margin
-  keeps every worst path pessimistic but leaves slow-corner endpoints
-  optimistic by up to 24 ps in setup and 48 ps in hold, all with more slack
-  than the worst (section 8, run R20).
+  proof of the top (section 12, run R31).
+- The hand-off views differ from sign-off net by net. At the slow corner
+  endpoints are optimistic by up to 21 ps in setup and 81 ps in hold in
+  the base and the production stepping, by up to 112 ps in setup in the
+  grade, on bank 3's reads, which hold sign-off's worst endpoint, and by
+  up to 27 ps in setup and 29 ps in hold in the low-power revision. The
+  30 ps margin keeps every worst path pessimistic except the low-power
+  revision's setup at the slow corner, which its views read 11 ps above
+  sign-off, so ``make handoff-compare`` fails on that revision (section 8,
+  run R31).

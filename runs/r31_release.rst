@@ -85,7 +85,10 @@ Its slow view reads the worst setup slack 11 ps above sign-off's, so the
 30 ps correlation margin of the hand-off constraints does not cover that
 revision; the failure stands as an open item. Among the 1,000 worst
 endpoints the other views leave 66 (base), 66 (production) and 130 (grade)
-optimistic at the slow corner in setup, by up to 21, 21 and 112 ps, all
-with more slack than the worst.
+optimistic at the slow corner in setup, by up to 21, 21 and 112 ps. In the
+base and the production stepping all have more slack than the worst; in
+the grade they include sign-off's worst endpoint, a bank 3 read at
++0.348 ns, which the grade's views read at +0.456 ns, while the views' own
+worst stays below sign-off's.
 
 Release 1.4 is commit 801ffa7.

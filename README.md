@@ -107,9 +107,11 @@ Still open, with their reasons:
   the slow model of that revision as up to 11 ps optimistic until a larger
   margin is handed off. The other three views are pessimistic at their
   worst path, but among sign-off's 1,000 worst endpoints 66 to 130 stay
-  optimistic at the slow corner in setup by up to 112 ps (the grade's bank
-  3 reads, +0.377 ns or more) and 2 to 24 in hold by up to 81 ps, all with
-  more slack than the worst (integration notes, section 8).
+  optimistic at the slow corner in setup by up to 112 ps and 2 to 24 in
+  hold by up to 81 ps. In the base and the production stepping all of them
+  have more slack than the worst; in the grade they include sign-off's
+  worst endpoint, a bank 3 read, which its views read 108 ps better
+  (integration notes, section 8).
 - The released RTL against the low-power revision's whole netlist was
   undecided by the equivalence checker on release 1.3 (`make
   lowpower-rtl-equivalence`, three tries, exit 2, run R23), and it has not
