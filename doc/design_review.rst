@@ -245,7 +245,8 @@ context whose trim returns to an earlier value while entries of both trims
 are queued, and the core reset's stretch at 150 MHz with both crossing
 delays counted. All four revisions share the RTL and were rebuilt from the
 mended RTL. A reading of the specification for verification found one false
-statement and six gaps, which needed no change to the design.
+statement and six gaps, which needed no change to the design. The release
+run of the mended layouts left two new findings open (DF-5, DF-6).
 
 .. table:: Release 1.3 design faults
 
@@ -273,4 +274,12 @@ statement and six gaps, which needed no change to the design.
                       HREADYOUT outside the slave's data phases,
                       registers through a clear, and the cycle in which
                       clearing is judged.
+   DF-5   medium      The low-power grade's slow hand-off view reads its  None yet; a larger margin for its views is needed.  ``make handoff-compare`` fails on it (run
+                      worst setup slack 11 ps above sign-off's (+0.078                                                        R31); open in the README
+                      against +0.067 ns), so the 30 ps correlation
+                      margin does not cover that revision.
+   DF-6   low         In the low-power grade's draw the mutation check    None yet; a test must reach such a count within     mutation check 93.33% (run R31); open in
+                      left bit 21 of channel 1's register read data       the bench's time.                                   the README
+                      stuck at 0, since only UPDATES above 2^21 sets
+                      that bit and no bench run counts so far.
    =====  ==========  ==================================================  ==================================================  ===========================================
