@@ -230,9 +230,9 @@ change to the RTL, a layout input or a locked limit.
                       stepping and the grade read release 1.2's sign-off  signoff`` of the current main, to the end on all    check passed on each of their runs (2,747
                       runs, not those of the current main.                four revisions.                                     ports, 2 clocks, 26 untimed in both). R27
                                                                                                                               read three.
-   RF-7   low         CI without the two speed-grade steps still takes    None yet: its largest step is the sign-off          run R28 step times; open in the README
-                      about 36 minutes, over the 30 minutes that CI aims  command's routing check of the base (872 s), which
-                      at.                                                 CI must run.
+   RF-7   low         CI without the two speed-grade steps still took     None needed on the current machine: timed again     run R32: about 1,160 s, 12 steps passed, at
+                      about 36 minutes by R28's step times, over the 30   from a clean clone, within the aim.                 commit c59f78e
+                      minutes that CI aims at.
    =====  ==========  ==================================================  ==================================================  ===========================================
 
 

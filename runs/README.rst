@@ -83,7 +83,8 @@ check read, and R29 one ``make signoff`` of main at commit 733a87b, whose
 four runs the Liberty arc check read. R30 is release 1.4's three RTL
 faults with their tests and the four layouts rebuilt from the mended RTL
 (flow figures, cell area from the sign-off command), and R31 the release
-run of all four at commit 801ffa7 (release 1.4). R14 is the base layout
+run of all four at commit 801ffa7 (release 1.4). R32 is CI's test command
+timed again from a clean checkout (no row). R14 is the base layout
 timed by sign-off at the grade's 6.667 ns. R15 is the grade at 6.667 ns
 with 60 ps of hold uncertainty. R16a and R16b are the production ECO
 without loss of hold margin, on the base of R12 and on the base rebuilt

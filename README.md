@@ -127,10 +127,6 @@ Still open, with their reasons:
   0.62 ns in the sign-off command (-0.623 ns; -0.697 ns in the flow's own
   timer, run R23, attempt 1). Its clock tree and settings are the grade's,
   since gating alone met the goal.
-- CI aims at 30 minutes. With the two speed-grade flow steps it took
-  3,003 s with the machine to itself (run R28), so they left CI; without
-  them it is estimated at 2,135 s from R28's step times, of which the
-  sign-off command's routing check of the base takes 872 s.
 - A net that the production ECO splits makes its near loads faster, which
   the ECO's restore rule does not see. On release 1.3's layout the lowest
   such endpoint lost 165 ps and ended at +0.090 ns (run R16); the hold
@@ -201,8 +197,9 @@ and its low-power revision's flows are not in CI: with them, CI took
 HOME and the machine to itself (run R28), over the 35 minutes that allow
 them in it. `make ci-grades` runs their flows through routing with their
 router markers and slack, and `make signoff` alone runs them in every
-sign-off. By R28's step times, CI without them takes about 2,135 s
-(35.6 minutes).
+sign-off. Without them, CI took about 1,160 s (19 minutes, 12 steps
+passed) from a clean clone of commit c59f78e with an empty HOME and the
+machine otherwise idle (run R32), within its 30-minute aim.
 `make signoff` rebuilds the base, the production
 stepping, the grade and its low-power revision and runs the whole sign-off
 and the project's own checks on each (`SIGNOFF_FLAGS=--record` or
