@@ -343,7 +343,9 @@ edge that samples ``fab_rst_n`` high makes no access and gets an ERROR
 response, whose first cycle is the first cycle out of reset. The core keeps
 every register and memory. An AHB access that was in progress when the
 fabric reset was asserted may or may not take effect in the core. If it takes
-effect, the core took it within four ``core_clk`` cycles of the assertion.
+effect, a register write lands within six ``core_clk`` cycles of the
+assertion and a bank or grid takes the access (6.4) within seven, the cycle
+running at the assertion being the first.
 Its answer is discarded, and the core takes no new request until that access
 has finished.
 

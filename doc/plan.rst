@@ -323,12 +323,11 @@ the block, and no separate flat analysis is needed.
 ========================
 
 Every flip-flop becomes a scan flip-flop (sg13g2_sdfrbp_1) after the
-floorplan, and the chains are stitched by location after the first global
-placement: 23 chains of 849 flip-flops on ``core_clk`` and 1 of 76 on
-``fab_clk``, 19,603 in all. Each chain stays in one clock domain, so shift needs no
-lockup latch, and no chain ends on a synchronizer's first stage. Clock gates
-are sg13g2_slgcp_1 behind ``ecs_clock_gate``, with the test enable tied to
-``scan_en``.
+floorplan and is stitched by location after the first global placement into
+the scan chains that the integration notes list (section 6). Each chain
+stays in one clock domain, so shift needs no lockup latch, and no chain ends
+on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind
+``ecs_clock_gate``, with the test enable tied to ``scan_en``.
 
 9. Sizing and sign-off
 ======================
