@@ -45,4 +45,45 @@ xcheck: $(XCHECK_LIST) tests/xcheck/tb_xcheck.sv
 	@tail -1 $(XCHECK_DIR)/xcheck.log | grep -qx 'XCHECK PASS' || (tail -20 $(XCHECK_DIR)/xcheck.log; exit 1)
 	@echo "xcheck: PASS ($(XCHECK_LIST))"
 
+# ---------------------------------------------------------------------------
+# Unit tests
+# ---------------------------------------------------------------------------
+
+.PHONY: unit-updates unit-updates-mutant
+
+# CHAN_REGS_RTL names another revision's copy of the channel registers
+# (build/grade150lp/rtl/ecs_chan_regs.sv after make lp-rtl).
+CHAN_REGS_RTL    ?= rtl/ecs_chan_regs.sv
+UNIT_DIR         ?= build/units
+UNIT_MODELS       = tests/models/sg13g2_slgcp_1.v
+UNIT_UPDATES_TB   = tests/units/tb_chan_regs_updates.sv
+UNIT_BIT21_PATCH  = tests/units/chan_regs_bit21.patch
+UNIT_MUTANT_DIR   = $(UNIT_DIR)/updates_mutant
+
+UNIT_UPDATES_SIM  = poppy sim +define+FUNCTIONAL --timescale 1ns/1ps --top tb_chan_regs_updates \
+                    --seed 1 --threads $(SIM_THREADS) $(UNIT_MODELS) rtl/ecs_clock_gate.sv $(UNIT_UPDATES_TB)
+
+unit-updates: $(CHAN_REGS_RTL) rtl/ecs_clock_gate.sv $(UNIT_MODELS) $(UNIT_UPDATES_TB)
+	mkdir -p $(UNIT_DIR)
+	$(UNIT_UPDATES_SIM) $(CHAN_REGS_RTL) > $(UNIT_DIR)/updates.log 2>&1 \
+	  || (tail -20 $(UNIT_DIR)/updates.log; exit 1)
+	@tail -1 $(UNIT_DIR)/updates.log | grep -qx 'UNIT PASS' || (tail -20 $(UNIT_DIR)/updates.log; exit 1)
+	@echo "unit-updates: PASS ($(CHAN_REGS_RTL))"
+
+# The mutant counts as caught only on the testbench's own UNIT FAIL, so a
+# copy that does not compile is not taken for a detection.
+unit-updates-mutant: $(CHAN_REGS_RTL) rtl/ecs_clock_gate.sv $(UNIT_MODELS) $(UNIT_UPDATES_TB) $(UNIT_BIT21_PATCH)
+	rm -rf $(UNIT_MUTANT_DIR)
+	mkdir -p $(UNIT_MUTANT_DIR)
+	cp $(CHAN_REGS_RTL) $(UNIT_MUTANT_DIR)/ecs_chan_regs.sv
+	patch --fuzz=0 --no-backup-if-mismatch -s $(UNIT_MUTANT_DIR)/ecs_chan_regs.sv < $(UNIT_BIT21_PATCH)
+	@log=$(UNIT_MUTANT_DIR)/updates.log; \
+	if $(UNIT_UPDATES_SIM) $(UNIT_MUTANT_DIR)/ecs_chan_regs.sv > $$log 2>&1 \
+	   && tail -1 $$log | grep -qx 'UNIT PASS'; then \
+	  tail -20 $$log; echo "unit-updates-mutant: NOT caught ($(CHAN_REGS_RTL))"; exit 1; \
+	fi; \
+	grep -qx 'UNIT FAIL' $$log || { tail -20 $$log; echo "unit-updates-mutant: no verdict"; exit 1; }; \
+	grep -E 'UPDATES read|UNIT FAIL' $$log | tail -4; \
+	echo "unit-updates-mutant: caught ($(CHAN_REGS_RTL) with $(UNIT_BIT21_PATCH))"
+
 .DEFAULT_GOAL := $(sim_saved_goal)
