@@ -16,7 +16,7 @@ CI_DIR         := $(BUILD)/ci
 # over the 35 minutes that allow them in it. `make ci-grades` runs them
 # with the same summary, and `make signoff` runs both flows and the same
 # router-marker and slack checks.
-CI_STEPS        := docs model function flow routed layout early floorplan equivalence production density handoff
+CI_STEPS        := docs model function units flow routed layout early floorplan equivalence production density handoff
 CI_GRADE_STEPS  := grade lowpower
 
 .PHONY: ci ci-grades $(addprefix ci-,$(CI_STEPS) $(CI_GRADE_STEPS))
@@ -61,6 +61,13 @@ ci-model:
 # Lock, design, bench, coverage and mutants by the sign-off command
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
+
+# UPDATES read past 2^21 in the base and low-power RTL, which the bench
+# cannot count to in its run time, and the bit 21 mutant caught in both
+ci-units: lp-rtl
+	$(MAKE) --no-print-directory unit-updates unit-updates-mutant
+	$(MAKE) --no-print-directory unit-updates unit-updates-mutant \
+	    CHAN_REGS_RTL=$(LP_RTL)/ecs_chan_regs.sv UNIT_DIR=$(BUILD)/units/lp
 
 # The flow at full size through detailed routing and the GDS
 ci-flow:

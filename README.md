@@ -185,7 +185,9 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the README's Markdown table and link check, the reference model's checks, the sign-off command's lock, design,
-bench, coverage and mutation checks, the flow at full size through routing,
+bench, coverage and mutation checks, the unit test of the channel
+registers' UPDATES count past 2^21 with its mutant, the flow at full size
+through routing,
 the layout checks, the early sign-off check of the placed layout, the
 floorplan and scan check, the equivalence proof of the last netlist, the
 production ECO with its change report, the report's own test, its router
