@@ -12,7 +12,9 @@ corner and check, the worst slack of the views and of sign-off, the spread
 of view minus sign-off over those endpoints and the optimistic ones.
 
 'compare' exits 1 when a worst view slack is above sign-off's worst (the
-views would hide a miss at the next level). Both exit 2 when an input is
+views would hide a miss at the next level). Sign-off's tables give slacks
+to six decimals of a nanosecond, so a view that reads within one unit of
+that last place is taken as equal. Both exit 2 when an input is
 missing or empty, an endpoint has no slack or an infinite one (untimed in
 the views), or a line can't be parsed or repeats an endpoint.
 """
@@ -24,6 +26,13 @@ import sys
 
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 CHECKS = {"setup": "max", "hold": "min"}
+
+# Last place of the slack tables, in ns
+RESOLUTION = 1e-6
+
+
+def above(view, signoff):
+    return view - signoff > 1.5 * RESOLUTION
 
 
 def read_signoff(path, side):
@@ -96,7 +105,7 @@ def compare(args):
     for mode, corner, check, table, ends in signoff_tables(args):
         worst, view = read_view(pathlib.Path(args.ends) / f"{mode}_{corner}_{check}.slack", ends)
         diffs = sorted((view[end] - table[end], end) for end in ends)
-        optimistic = [(diff, end) for diff, end in diffs if diff > 0]
+        optimistic = [(diff, end) for diff, end in diffs if above(view[end], table[end])]
         largest = ""
         if optimistic:
             diff, end = optimistic[-1]
@@ -104,7 +113,7 @@ def compare(args):
         print(f"{mode:<6} {corner:<5} {check:<6} {worst:+8.3f} {table[ends[0]]:+9.3f} "
               f"{worst - table[ends[0]]:+8.3f} {diffs[0][0]:+8.3f} {diffs[-1][0]:+8.3f} "
               f"{len(optimistic):>10}  {largest}")
-        if worst > table[ends[0]]:
+        if above(worst, table[ends[0]]):
             status = 1
     print(f"handoff_compare: {args.count} worst endpoints of sign-off per mode, corner and check")
     print("handoff_compare: PASS, no worst view slack above sign-off's" if status == 0 else

@@ -15,6 +15,7 @@ import tempfile
 
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 MODES = ["func", "shift"]
+CHECKS = {"setup": "max", "hold": "min"}
 
 # Sign-off's slack of three endpoints per side, and the views' slack of each.
 SIGNOFF = {"max": {"a/D": 0.300, "b/D": 0.500, "out[0]": 0.900},
@@ -94,6 +95,26 @@ def main():
             (bad / "ends" / "shift_fast_hold.slack").read_text().replace("worst\t0.060000", "worst\t0.090000"))
         code, output = run(args.script, "compare", bad / "ends", bad / "signoff")
         expect("worst view above sign-off", code, output, 1, ["handoff_compare: FAIL"])
+
+        # Within one unit of the tables' last place the views equal sign-off
+        close = root / "close"
+        shutil.copytree(root / "good", close)
+        for check, worst in (("setup", "0.300001"), ("hold", "0.079999")):
+            slack = close / "ends" / f"shift_typ_{check}.slack"
+            text = slack.read_text().replace(f"worst\t{VIEW_WORST[CHECKS[check]]:.6f}", f"worst\t{worst}")
+            slack.write_text(text.replace("out[0]\t0.850000", "out[0]\t0.900001"))
+        code, output = run(args.script, "compare", close / "ends", close / "signoff")
+        expect("within the last place", code, output, 0, [
+            "shift  typ   setup    +0.300    +0.300   +0.000   -0.050   +0.010          1  b/D (+0.500 ns, +10 ps)",
+            "handoff_compare: PASS"])
+
+        # Two units above sign-off's worst fail
+        bad = root / "twounits"
+        shutil.copytree(root / "good", bad)
+        slack = bad / "ends" / "func_slow_setup.slack"
+        slack.write_text(slack.read_text().replace("worst\t0.250000", "worst\t0.300002"))
+        code, output = run(args.script, "compare", bad / "ends", bad / "signoff")
+        expect("two units above sign-off", code, output, 1, ["handoff_compare: FAIL"])
 
         # An endpoint without a slack in the views stops
         bad = root / "absent"
