@@ -30,7 +30,7 @@ LAYOUT_grade150lp    := $(BUILD)/grade150lp/final
 SDC_FUNC_grade150lp   = grade150/func.sdc
 SDC_SHIFT_grade150lp  = grade150/shift.sdc
 
-LAYOUT_FILES := $(DESIGN).odb $(DESIGN).def $(DESIGN).gds $(DESIGN).v slow.spef fast.spef
+LAYOUT_FILES := $(DESIGN).odb $(DESIGN).def $(DESIGN).gds $(DESIGN).v
 TIMING_FILES := $(DESIGN).odb slow.spef fast.spef
 
 # Each revision's layout comes from its own target, the base from the final
@@ -59,7 +59,8 @@ HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
-HANDOFF_SCRIPTS := flow/handoff.tcl flow/settings.tcl flow/reports.tcl
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_parasitics.tcl flow/parasitics.tcl flow/settings.tcl \
+                   flow/reports.tcl
 
 HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).def $(DESIGN).lef $(DESIGN).v \
                  $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
@@ -89,15 +90,26 @@ handoff-production clock-report-production: production
 .PHONY: handoff $(HANDOFF_REVISIONS:%=handoff-%) $(HANDOFF_REVISIONS:%=handoff-check-%)
 handoff: $(HANDOFF_REVISIONS:%=handoff-%)
 
-# The timing models are written from a copy of the constraints without
-# driving cells, laid out as in the project so that relative sources hold.
-# The mode constraints are written from the project's own, drivers
-# included, with the reference pins of the port budgets resolved.
+# The parasitics are extracted from the revision's DEF by OpenROAD, whose
+# extraction sign-off also times (the router's own gave clock nets 8%
+# more capacitance). The timing models are written from a copy of the
+# constraints without driving cells, laid out as in the project so that
+# relative sources hold. The mode constraints are written from the
+# project's own, drivers included, with the reference pins of the port
+# budgets resolved.
 $(HANDOFF_REVISIONS:%=handoff-%): handoff-%: $(HANDOFF_SCRIPTS) $(SDC_FILES)
 	@echo "handoff: $*"
 	$(call check_layout,$*,$(LAYOUT_FILES))
 	rm -rf $(HANDOFF_DIR)/$* $(HANDOFF_WORK)/$*
-	mkdir -p $(HANDOFF_DIR)/$*
+	mkdir -p $(HANDOFF_DIR)/$* $(HANDOFF_WORK)/$*/parasitics
+	LAYOUT_DIR=$(LAYOUT_$*) SPEF_DIR=$(HANDOFF_WORK)/$*/parasitics \
+	    $(OPENROAD) -threads 1 -no_splash -no_init -exit flow/handoff_parasitics.tcl \
+	    > $(HANDOFF_WORK)/$*/parasitics.log 2>&1
+	@! grep -E '^\[ERROR' $(HANDOFF_WORK)/$*/parasitics.log
+	@grep -qx 'handoff: parasitics written' $(HANDOFF_WORK)/$*/parasitics.log
+	for corner in slow fast; do \
+	  mv $(HANDOFF_WORK)/$*/parasitics/$$corner.spef $(HANDOFF_DIR)/$*/$(DESIGN)_$$corner.spef || exit 1; \
+	done
 	for sdc in $(sort $(SDC_FILES) $(SDC_FUNC_$*) $(SDC_SHIFT_$*)); do \
 	  mkdir -p $(HANDOFF_WORK)/$*/undriven/$$(dirname $$sdc) && \
 	  sed '/^set_driving_cell/d' $$sdc > $(HANDOFF_WORK)/$*/undriven/$$sdc || exit 1; \
@@ -114,9 +126,6 @@ $(HANDOFF_REVISIONS:%=handoff-%): handoff-%: $(HANDOFF_SCRIPTS) $(SDC_FILES)
 	    $(call place_and_route,flow/handoff.tcl,$(HANDOFF_WORK)/$*/constraints_$$mode.log) || exit 1; \
 	done
 	cp $(LAYOUT_$*)/$(DESIGN).gds $(LAYOUT_$*)/$(DESIGN).def $(LAYOUT_$*)/$(DESIGN).v $(HANDOFF_DIR)/$*/
-	for corner in slow fast; do \
-	  cp $(LAYOUT_$*)/$$corner.spef $(HANDOFF_DIR)/$*/$(DESIGN)_$$corner.spef || exit 1; \
-	done
 	$(call check_handoff,$*)
 
 $(HANDOFF_REVISIONS:%=handoff-check-%): handoff-check-%:

@@ -22,22 +22,24 @@ proc read_corner_liberty {corner {scene ""}} {
     }
 }
 
+# The slow and fast files are the hand-off's own extraction
+# (handoff_parasitics.tcl), already in the view folder.
 proc corner_spef {corner} {
-    global design layout_dir view_dir
-    expr {$corner eq "typ" ? "$view_dir/${design}_typ.spef" : "$layout_dir/$corner.spef"}
+    global design view_dir
+    return "$view_dir/${design}_$corner.spef"
 }
 
 # The slow file is the nominal extraction with its capacitance unit scaled,
 # so the typical corner gets the unit set back to 1 PF. A slow file of
 # another scale stops the session rather than give a wrong typical view.
 proc write_nominal_spef {} {
-    global capacitance_scales layout_dir
+    global capacitance_scales
     set unit "\n*C_UNIT [dict get $capacitance_scales slow] PF"
-    set source [open $layout_dir/slow.spef]
+    set source [open [corner_spef slow]]
     set text [read $source]
     close $source
     if {[string first $unit $text] < 0} {
-        error "handoff: $layout_dir/slow.spef does not give the slow capacitance unit ([string trim $unit])"
+        error "handoff: [corner_spef slow] does not give the slow capacitance unit ([string trim $unit])"
     }
     set spef [open [corner_spef typ] w]
     puts -nonewline $spef [string map [list $unit "\n*C_UNIT 1 PF"] $text]
@@ -99,11 +101,11 @@ proc write_mode_constraints {mode report} {
     close $file
     regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
 
-    # The flow's extraction and sign-off's differ in capacitance net by net,
-    # so the two disagree by up to 28 ps of slack, either way, over the 1,000
-    # worst endpoints at the fast corner. Every clock uncertainty of the view
-    # is raised by a correlation margin to keep it on the safe side.
-    set correlation_margin 0.03
+    # The parasitics are sign-off's own, but the budgets here count from one
+    # reference pin for every corner, so port paths read up to 2 ps off
+    # sign-off either way. Every clock uncertainty is raised by a margin to
+    # keep the views on the safe side.
+    set correlation_margin 0.005
     set raised 0
     set lines {}
     foreach line [split $text \n] {
@@ -117,6 +119,7 @@ proc write_mode_constraints {mode report} {
         error "handoff: $sdc holds $raised clock uncertainties, where each clock needs one for setup and one for hold"
     }
     set text [join $lines \n]
+
     set file [open $sdc w]
     puts -nonewline $file $text
     close $file
