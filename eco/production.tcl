@@ -75,8 +75,8 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 
 # Sign-off's extraction reads more slew on long nets than the router's, so
-# the repair aims under the 0.8 ns limit by the flow's slew margin. Hold has
-# 64 ps or more to spare at 60 ps of uncertainty, so no hold repair is run.
+# the repair aims under the 0.8 ns limit by the flow's slew margin. The base
+# already meets hold at 60 ps of uncertainty, so no hold repair is run.
 # The cells of the clock trees and their sinks are locked first, because the
 # repair otherwise shifts neighbours to make room for a larger cell.
 set clock_cells {}
