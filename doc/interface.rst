@@ -92,15 +92,14 @@ first rule first:
 
 .. table:: Trim output register
 
-   ================================================  =====================================
-   Condition                                         Value in cycle k+1
-   ================================================  =====================================
-   core in reset                                     0x00 for both trims
-   clearing in cycle k (section 8)                   0x80 for both trims
-   a write with substitution was made at the end
-   of cycle k-1 (section 6.3)                        previous output, written bytes replaced
-   otherwise                                         the word read at the end of cycle k-1
-   ================================================  =====================================
+   ============================================================  =======================================
+   Condition                                                     Value in cycle k+1
+   ============================================================  =======================================
+   core in reset                                                 0x00 for both trims
+   clearing in cycle k (section 8)                               0x80 for both trims
+   a write with substitution made at the end of cycle k-1 (6.3)  previous output, written bytes replaced
+   otherwise                                                     the word read at the end of cycle k-1
+   ============================================================  =======================================
 
 The trims that a channel drives in cycle n+3 are the applied trims of the
 context that it presented in cycle n.
