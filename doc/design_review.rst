@@ -246,7 +246,9 @@ are queued, and the core reset's stretch at 150 MHz with both crossing
 delays counted. All four revisions share the RTL and were rebuilt from the
 mended RTL. A reading of the specification for verification found one false
 statement and six gaps, which needed no change to the design. The release
-run of the mended layouts left two new findings open (DF-5, DF-6).
+run of the mended layouts left two new findings (DF-5, DF-6), both answered
+in run R33, and a later reading of the specification one more false
+statement (DF-7).
 
 .. table:: Release 1.3 design faults
 
@@ -274,12 +276,18 @@ run of the mended layouts left two new findings open (DF-5, DF-6).
                       HREADYOUT outside the slave's data phases,
                       registers through a clear, and the cycle in which
                       clearing is judged.
-   DF-5   medium      The low-power grade's slow hand-off view reads its  None yet; a larger margin for its views is needed.  ``make handoff-compare`` fails on it (run
-                      worst setup slack 11 ps above sign-off's (+0.078                                                        R31); open in the README
-                      against +0.067 ns), so the 30 ps correlation
-                      margin does not cover that revision.
-   DF-6   low         In the low-power grade's draw the mutation check    None yet; a test must reach such a count within     mutation check 93.33% (run R31); open in
-                      left bit 21 of channel 1's register read data       the bench's time.                                   the README
-                      stuck at 0, since only UPDATES above 2^21 sets
-                      that bit and no bench run counts so far.
+   DF-5   medium      The low-power grade's slow hand-off view reads its  The views' parasitics are extracted as sign-off     ``make handoff-compare`` passes on all four
+                      worst setup slack 11 ps above sign-off's (+0.078    extracts them (the router's extraction gave clock   revisions with no optimistic endpoint among
+                      against +0.067 ns), so the 30 ps correlation        nets 8.2% more capacitance); a 5 ps margin covers   the 1,000 worst (run R33)
+                      margin does not cover that revision.                the 1.6 ps by which port paths still differ.
+   DF-6   low         In the low-power grade's draw the mutation check    A unit testbench of the channel registers counts    ``make unit-updates`` and
+                      left bit 21 of channel 1's register read data       2^21 + 5 updates and reads UPDATES through the      ``unit-updates-mutant`` (CI step ``units``):
+                      stuck at 0, since only UPDATES above 2^21 sets      register bus. The top-level testbench cannot count  pass on the base and low-power RTL, and the
+                      that bit and no bench run counts so far.            that far within its run time, so sign-off's check   mutant as a patch fails the test on both
+                                                                          still lists the mutant as a survivor.               (run R33)
+   DF-7   low         Interface 8.3 bounded an abandoned access by the    8.3 gives the bound at the ports: a register write  documents only (worst case read from the
+                      cycle in which the core takes it from the bridge,   lands within six core cycles of the assertion, and  bridge, register master and grid RTL)
+                      which no port shows; counted where a write lands    a bank or grid takes the access within seven.
+                      or a grid takes the access, the bound of four
+                      cycles was false.
    =====  ==========  ==================================================  ==================================================  ===========================================

@@ -14,7 +14,8 @@ base's slot (section 11) and in the grade's low-power revision (section
 12). These notes describe release 1.4, whose RTL mends the three faults
 listed in the Hawkweed-ECS design review, section 7. Its figures are
 marked R30 where the flow's own reports of the release 1.4 layouts give
-them and R31 where the sign-off of those layouts gives them. A figure
+them, R31 where the sign-off of those layouts gives them and R33 where
+the hand-off views of the same layouts give them. A figure
 marked with an earlier run comes from the layout of an earlier release,
 whose RTL lacks those mends.
 
@@ -260,83 +261,37 @@ port driving cells. It holds port arcs and checks but leaves out exceptions
 with ``-through`` or ``-to``, so it may be too tight. The SRAMs are timed
 with the kit's Liberty views at each corner (fast at -55 C).
 
-The flow's extraction, which writes the handed-off SPEF, took a tenth of
-the kit's via resistance from the platform's settings until release 1.1,
-so the views of release 1.0 gave 0.06 to 0.07 ns less slow setup slack
-than sign-off, and up to 26 ps more at the typical and fast corners (run
-R17). The extraction now uses the kit's cut resistance from its technology
-LEF. The two extraction engines still differ net by net in capacitance
-(the flow's is 2.4% higher in all, 8.3% on clock nets), so every clock
-uncertainty of the handed-off SDC is raised by a correlation margin of
-30 ps. ``make handoff-compare`` reads each revision's views back with a
-plain timer, one corner a session as they are written, and compares them
-with the revision's last sign-off run over sign-off's 1,000 worst endpoints
-of each mode, corner and check; it fails if a worst view slack is above
-sign-off's. Against run R31 it passed on the base, the production
-stepping and the grade, and failed on the low-power revision, whose worst
-view slack at the slow corner in setup is 11 ps above sign-off's. The
-table below gives each worst view slack minus sign-off's.
+The parasitics are extracted from each revision's DEF with the kit's rules
+and cut resistances, as sign-off extracts them, and equal sign-off's files
+at all three corners. The budgets of the mode constraints count from one
+reference pin for all corners, so port paths read up to 1.6 ps off
+sign-off, either way, while register-to-register paths agree within
+0.003 ps (run R33). Every clock uncertainty of the handed-off SDC is
+therefore raised by a correlation margin of 5 ps. ``make handoff-compare``
+reads each revision's views back with a plain timer, one corner a session
+as they are written, and compares them with the revision's last sign-off
+run over sign-off's 1,000 worst endpoints of each mode, corner and check.
+It fails if a worst view slack is above sign-off's by more than the last
+place of sign-off's tables (1e-6 ns). Against the sign-off runs of release
+1.4 (R31) it passed on all four revisions, and no endpoint was optimistic
+(R33). The table below gives each worst view slack minus sign-off's.
 
-.. table:: Worst view slack minus sign-off's, mode func, R31, ns
+.. table:: Worst view slack minus sign-off's, mode func, R33, ns
 
    =======  =====  ========  ==========  ========  =========
    Corner   Check  Base      Production  Grade     Low-power
    =======  =====  ========  ==========  ========  =========
-   slow     setup  -0.161    -0.056      -0.096    +0.011
-   slow     hold   -0.009    -0.009      -0.025    -0.057
-   typical  setup  -0.013    -0.012      -0.078    -0.045
-   typical  hold   -0.023    -0.023      -0.031    -0.034
-   fast     setup  -0.020    -0.020      -0.046    -0.038
-   fast     hold   -0.034    -0.034      -0.028    -0.021
+   slow     setup  -0.005    -0.005      -0.005    -0.005
+   slow     hold   -0.005    -0.005      -0.005    -0.005
+   typical  setup  -0.005    -0.005      -0.006    -0.006
+   typical  hold   -0.005    -0.005      -0.005    -0.006
+   fast     setup  -0.006    -0.006      -0.005    -0.004
+   fast     hold   -0.006    -0.006      -0.005    -0.004
    =======  =====  ========  ==========  ========  =========
 
-Every view but the low-power revision's setup at the slow corner is
-pessimistic at its worst path. Endpoint by endpoint, none of the 1,000
-worst in mode func is optimistic at the fast corner or in setup at the
-typical corner, and at most two are optimistic in hold at the typical
-corner, by up to 7 ps. The table below gives the optimistic
-endpoints at the slow corner, with the largest excess of view over
-sign-off and the lowest sign-off slack among them (R31).
-
-.. table:: Optimistic endpoints among sign-off's 1,000 worst, mode func, slow corner
-
-   ==========  =====  =========  =======  ============  ================
-   Revision    Check  Endpoints  Largest  Lowest slack  Sign-off's worst
-   ==========  =====  =========  =======  ============  ================
-   base        setup  67         21 ps    +0.759 ns     +0.302 ns
-   base        hold   24         81 ps    +0.286 ns     +0.201 ns
-   production  setup  66         21 ps    +0.760 ns     +0.351 ns
-   production  hold   24         81 ps    +0.266 ns     +0.181 ns
-   grade       setup  130        112 ps   +0.348 ns     +0.348 ns
-   grade       hold   2          1 ps     +0.359 ns     +0.265 ns
-   low-power   setup  109        27 ps    +0.067 ns     +0.067 ns
-   low-power   hold   20         29 ps    +0.277 ns     +0.236 ns
-   ==========  =====  =========  =======  ============  ================
-
-In the base and the production stepping the optimistic setup endpoints are
-bank reads, channel read data and trim outputs, and the optimistic hold
-endpoints are the bank macros' data and address inputs, all with more
-slack than the worst. In the grade, 128 of the 130 are bank 3's reads, and
-sign-off's worst endpoint is among them: the views read
-``g_bank[3].bank.b3_read_data[16]`` at +0.456 ns against +0.348 ns,
-while their own worst (+0.253 ns) lies on channel 1's grid
-(``g_chan[1].grid.substitute_pending``, +0.439 ns in sign-off). In the
-low-power revision, 108 of the 109 are bank reads, and the views read
-sign-off's worst endpoint, ``g_bank[3].bank.b3_read_data[17]``, at
-+0.078 ns against +0.067 ns, which is also their own worst. Its optimistic
-hold endpoints are scan and SRAM inputs of the grids and channels, all
-with more slack than the worst. A bank read is launched by the bank's
-early clock branch and captured at the end of the register tree, and the
-flow's extraction gives clock nets 8.3% more capacitance than sign-off's,
-so the capture clock comes later in the views. The chip team should time
-paths into and out of the block with the views' worst slack in mind, not
-endpoint by endpoint at the slow corner, and for the low-power revision
-with sign-off's worst setup slack (section 4), which its views exceed. In
-mode ``shift`` the same bank reads are optimistic, as are a few scan
-outputs with over 26 ns of slack. The bridge crossings under
-``set_max_delay`` take no clock uncertainty, so in mode ``shift`` the
-views read them up to 16 ps over sign-off. The Liberty models carry no
-margin.
+In mode ``shift`` the worst setup paths are the bridge crossings under
+``set_max_delay``, which take no clock uncertainty, and the views read them
+as sign-off does. The Liberty models carry no margin.
 
 ``make liberty-arcs`` compares every port's arc of each slow model with the
 figure that the revision's sign-off run implies at the same port. The run's
@@ -349,24 +304,25 @@ setup uncertainty. The check fails where a port is timed in one and not in
 the other, or is missing from one. On all four revisions it compared 2,747
 ports (the two resets by their delay limit), found the two clock ports as
 clocks in both and 26 ports untimed in both (the 24 unread AHB inputs,
-``scan_en`` and ``scan_mode``), and passed (R31). The models hold neither
-the uncertainty nor the port driver, and sign-off adds a 5% derate, so on
-inputs its figures are larger, as the table below gives (R31).
+``scan_en`` and ``scan_mode``), and passed (the sign-off runs of R31 and
+the views of R33). The models hold neither the uncertainty nor the port
+driver, and sign-off adds a 5% derate, so its figures are larger, as the
+table below gives (R33).
 
 .. table:: Liberty minus sign-off per interface, slow corner, lowest to highest over its ports, ns
 
    ==================  =====  ===============  ===============  ===============  ===============
    Interface           Ports  Base             Production       Grade            Low-power
    ==================  =====  ===============  ===============  ===============  ===============
-   ``ch_ctx*`` in      64     -0.375 / -0.250  -0.375 / -0.250  -0.517 / -0.409  -0.420 / -0.354
-   ``ch_edge_*`` in    1792   -0.380 / -0.298  -0.380 / -0.299  -0.509 / -0.421  -0.427 / -0.346
-   ``vec_in`` in       320    -0.407 / -0.324  -0.408 / -0.324  -0.527 / -0.454  -0.458 / -0.363
-   ``ahb_*`` in        39     -0.465 / -0.444  -0.465 / -0.444  -0.507 / -0.475  -0.597 / -0.561
-   ``scan_in`` in      24     -0.461 / -0.041  -0.461 / -0.043  -0.513 / -0.324  -0.594 / -0.338
-   ``ch_trim_*`` out   128    -0.177 / -0.015  -0.177 / -0.016  -0.014 / +0.100  -0.097 / +0.015
-   ``vec_out`` out     320    -0.090 / -0.013  -0.091 / -0.013  +0.037 / +0.113  -0.056 / +0.026
-   ``ahb_*`` out       34     -0.262 / -0.144  -0.262 / -0.144  -0.211 / -0.129  -0.148 / -0.054
-   ``scan_out`` out    24     -0.226 / +0.028  -0.226 / +0.028  -0.178 / +0.112  -0.135 / -0.022
+   ``ch_ctx*`` in      64     -0.305 / -0.291  -0.305 / -0.291  -0.361 / -0.340  -0.343 / -0.325
+   ``ch_edge_*`` in    1792   -0.311 / -0.291  -0.311 / -0.291  -0.361 / -0.339  -0.343 / -0.324
+   ``vec_in`` in       320    -0.363 / -0.291  -0.363 / -0.291  -0.393 / -0.341  -0.396 / -0.325
+   ``ahb_*`` in        39     -0.463 / -0.456  -0.463 / -0.456  -0.509 / -0.504  -0.599 / -0.591
+   ``scan_in`` in      24     -0.457 / -0.292  -0.457 / -0.292  -0.504 / -0.342  -0.590 / -0.326
+   ``ch_trim_*`` out   128    -0.204 / -0.116  -0.204 / -0.116  -0.145 / -0.095  -0.161 / -0.108
+   ``vec_out`` out     320    -0.131 / -0.072  -0.131 / -0.072  -0.113 / -0.052  -0.121 / -0.069
+   ``ahb_*`` out       34     -0.281 / -0.220  -0.287 / -0.220  -0.240 / -0.180  -0.155 / -0.095
+   ``scan_out`` out    24     -0.237 / -0.094  -0.237 / -0.094  -0.183 / -0.090  -0.175 / -0.083
    ==================  =====  ===============  ===============  ===============  ===============
 
 The model figures are in ns at 40 ps transitions and a 10 fF load.
@@ -602,12 +558,3 @@ base, with 21.2 mW less on the board's supply than the grade (R31).
 - The low-power revision leaves the grids' response read data ungated,
   and the released RTL is proven equal to it unit by unit, not in one
   proof of the top (section 12, run R31).
-- The hand-off views differ from sign-off net by net. At the slow corner
-  endpoints are optimistic by up to 21 ps in setup and 81 ps in hold in
-  the base and the production stepping, by up to 112 ps in setup in the
-  grade, on bank 3's reads, which hold sign-off's worst endpoint, and by
-  up to 27 ps in setup and 29 ps in hold in the low-power revision. The
-  30 ps margin keeps every worst path pessimistic except the low-power
-  revision's setup at the slow corner, which its views read 11 ps above
-  sign-off, so ``make handoff-compare`` fails on that revision (section 8,
-  run R31).

@@ -58,10 +58,19 @@ lowpower-unit-equivalence`, part of its sign-off target, run R31).
   free tracks (run R30).
 - The speed grade re-implements the RTL at 6.667 ns in the base's die and
   core, with its pins and pin order (profile R14, closure R15).
+- The hand-off views of each revision take their parasitics from an
+  extraction equal to sign-off's, and their constraints carry a 5 ps
+  correlation margin on every clock uncertainty. `make handoff-compare`
+  passes on all four revisions against the sign-off runs of R31: each
+  worst view slack lies 4 to 6 ps under sign-off's in mode func, the
+  bridge crossings of mode shift read as in sign-off, and no endpoint
+  among sign-off's 1,000 worst of any mode, corner and check is
+  optimistic (run R33, integration notes, section 8).
 - `make liberty-arcs` compares every port of each model with its worst
   slack in the sign-off run's own timing (integration notes, section 8).
-  On the four runs of R31 it ran to the end and passed on every revision
-  (2,747 ports compared, 2 clocks, 26 untimed in both).
+  On the four runs of R31, with the views of R33, it ran to the end and
+  passed on every revision (2,747 ports compared, 2 clocks, 26 untimed in
+  both).
 
 `signoff/pending` is empty. RTL freeze starts from commit 4159658; the
 three mends of release 1.4 are the RTL changes after it, each with its
@@ -85,12 +94,19 @@ Still open, with their reasons:
   so samples from before it can be combined with newer ones. Run R09 bounds
   the error (interface section 6.1), and a reviewed 3-bit format was
   rejected (design review R3-1).
-- In the low-power grade's draw of run R31, the mutation check (93.33%
-  caught, at least 85% needed) left a third survivor: bit 21 of channel 1's
-  register read data stuck at 0. Only UPDATES, a 32-bit counter, sets that
-  bit, after 2,097,152 trim requests, which no bench run reaches. No test
-  for it has been written yet; one needs a counter value above 2^21 within
-  the bench's time.
+- In the low-power grade's draw of run R31, the sign-off command's mutation
+  check (93.33% caught, at least 85% needed) left a third survivor: bit 21
+  of channel 1's register read data stuck at 0. Only UPDATES, a 32-bit
+  counter, sets that bit, after 2,097,152 counted updates, which the
+  top-level testbench cannot reach: in the sign-off command's Verilator
+  build it runs some 18,600 core cycles a second, so 2^21 cycles would take
+  about 113 s against the 40 s that all its runs together may take. A unit
+  testbench of the channel registers counts 2^21 + 5 updates and reads
+  UPDATES through the register bus (`make unit-updates`), and it fails on
+  that mutant, applied as a patch to the base and to the low-power RTL
+  (`make unit-updates-mutant`; both in CI step `units`, run R33). The
+  sign-off command's check runs only the top-level testbench and still
+  counts the mutant as a survivor.
 - Two mutants survive the sign-off command's mutation check and change
   nothing at the ports: a grid's AHB wait counter without reset, proven
   equivalent for its grid, and channel 6's fall trim delay line without
@@ -99,19 +115,6 @@ Still open, with their reasons:
 - Global routing leaves gcell edges over the router's adjusted capacity:
   4 in the base, 27 in the grade and 22 in the low-power grade (run R30).
   All have free tracks, and detailed routing is clean.
-- The hand-off views and sign-off extract with different engines, and
-  every clock uncertainty of the hand-off constraints carries a 30 ps
-  margin. `make handoff-compare` fails on the low-power grade of release
-  1.4: its slow view reads the worst setup slack in mode func as +0.078 ns,
-  11 ps above sign-off's +0.067 ns (run R31), so the chip team must take
-  the slow model of that revision as up to 11 ps optimistic until a larger
-  margin is handed off. The other three views are pessimistic at their
-  worst path, but among sign-off's 1,000 worst endpoints 66 to 130 stay
-  optimistic at the slow corner in setup by up to 112 ps and 2 to 24 in
-  hold by up to 81 ps. In the base and the production stepping all of them
-  have more slack than the worst; in the grade they include sign-off's
-  worst endpoint, a bank 3 read, which its views read 108 ps better
-  (integration notes, section 8).
 - The released RTL against the low-power revision's whole netlist was
   undecided by the equivalence checker on release 1.3 (`make
   lowpower-rtl-equivalence`, three tries, exit 2, run R23), and it has not
@@ -132,10 +135,6 @@ Still open, with their reasons:
   such endpoint lost 165 ps and ended at +0.090 ns (run R16); the hold
   comparison has not been run on release 1.4's ECO, whose sign-off hold
   slack is +0.055 ns.
-- The production ECO script's comment gives the hold margin of release
-  1.3's base (64 ps at 60 ps of uncertainty); its own timing of release
-  1.4's base gives +0.051 ns, and it still runs no hold repair, since no
-  endpoint misses hold.
 
 ## Targets and results
 
