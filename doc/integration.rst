@@ -552,9 +552,11 @@ base, with 21.2 mW less on the board's supply than the grade (R31).
   leaves gcell edges over the router's adjusted capacity, all with free
   tracks: 4 in the base, 27 in the speed grade and 22 in its low-power
   revision (R30).
-- A net that the production ECO splits makes its near loads faster. In
-  the production layout of run R16 the lowest such endpoint lost 165 ps
-  and ended at +0.090 ns.
+- A net that the production ECO splits makes its near loads faster, which
+  the ECO's restore rule does not see. In release 1.4's stepping the
+  largest such loss is 157 ps, to +0.147 ns, and the lowest endpoint that
+  lost hold slack ends at +0.073 ns, above the base's +0.055 ns at the
+  same uncertainty (run R33).
 - The low-power revision leaves the grids' response read data ungated,
   and the released RTL is proven equal to it unit by unit, not in one
   proof of the top (section 12, run R31).

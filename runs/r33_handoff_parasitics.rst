@@ -153,3 +153,24 @@ Every marker database (main rules front and back end, wells, extra groups
 0 to 5) holds no item. The low-power run, started beside it, was stopped
 after 20 minutes when the machine's memory reached 41 of 47 GB with the
 hand-off runs, and was started again later.
+
+ECO hold comparison
+===================
+
+Run R16 compared the hold slack of every endpoint before and after the
+production ECO on release 1.3. On release 1.4, ``make signoff-eco-input``
+timed the base layout under the stepping's limits (its electrical check
+fails on the base's transitions, which the ECO mends, as expected), and
+``scripts/hold_compare.py`` read it against the stepping's sign-off of
+R31:
+
+::
+
+    input's worst hold        +0.0549 ns
+    result's worst hold       +0.0548 ns  func g_chan[3].chan_in.ctx_q[3]$_DFF_PP0_/D
+    endpoints changed         22946 (20698 lost slack, tolerance 0.001 ns)
+    hold_compare: PASS, 0 changed endpoints under the input's worst
+
+The largest loss is 157 ps, on a scan input of channel 5's offset register
+(+0.304 to +0.147 ns), and the lowest endpoint that lost slack is grid 4's
+SRAM address bit 5 (+0.0885 to +0.0730 ns).

@@ -35,7 +35,10 @@ sign-off command's release bars and the project's own checks for every one
     signoff: all four PASS
 
 (no lock lay beside that clone; `signoff run --only lock` passes for all
-four in the project's folder). The own checks: scan shift through all 24
+four in the project's folder). The commits after release 1.4 change
+documents, the hand-off views' parasitics, tests and CI. The four layouts
+rebuilt at commit 774628b equal release 1.4's byte for byte (run R33), so
+the figures below, from run R31, hold for them. The own checks: scan shift through all 24
 chains, the four-state reset check, the floorplan and scan check, the
 router-marker and slack check, and the equivalence proof of each routed
 netlist against its RTL. Release 1.3 (commit 91ec330, run R24) and the
@@ -131,10 +134,11 @@ Still open, with their reasons:
   timer, run R23, attempt 1). Its clock tree and settings are the grade's,
   since gating alone met the goal.
 - A net that the production ECO splits makes its near loads faster, which
-  the ECO's restore rule does not see. On release 1.3's layout the lowest
-  such endpoint lost 165 ps and ended at +0.090 ns (run R16); the hold
-  comparison has not been run on release 1.4's ECO, whose sign-off hold
-  slack is +0.055 ns.
+  the ECO's restore rule does not see. On release 1.4's stepping (`make
+  eco-hold-table` against run R31's sign-off of the stepping, run R33) the
+  largest loss is 157 ps, to +0.147 ns, and no endpoint that lost slack
+  ends under the base's worst hold of +0.055 ns at the same 60 ps of
+  uncertainty (the lowest, +0.073 ns).
 
 ## Targets and results
 
