@@ -390,35 +390,21 @@ GDS and the database. The SRAM macros are black boxes that the check does
 not enter, and density is not checked (section 9).
 ``make drc-full`` runs sign-off's drc check with them on each revision's
 GDS, from a copy of the revision's configuration with ``extra_rules``
-set. It ran first on the layouts of release 1.0 (commit 1a7178f), with four
-jobs for each revision side by side. The kit's main rules and the first
-five and three of its six extra rule groups gave no marker, but the
-machine ran out of memory and one extra group of each run was stopped
-(group 0 on the base, group 4 on the production stepping), so those
-rules, and groups 0 and 5 of the production stepping, did not run. A
-second run on the release 1.1 layouts of the base and the production
-stepping (commit 80d87be), at two jobs, passed the main rules again with no
-marker (front end, back end and wells), but takes the extra rules in one
-pass, which had not ended after 85 and 72 minutes when the session's time
-ran out. A third run, on the layouts of release 1.2 (commit a3d171a, run
-R20), took the base and the speed grade side by side at two jobs each:
-sign-off's drc check passed on both with all 862 rules of the kit's deck,
-the extra rules included, and no marker, in 126 and 130 minutes. A
-fourth run (run R22, 2026-12-23) took the production stepping alone on the
-machine, at eight jobs (``make drc-full-production DRC_FULL_JOBS=8``), on
-its layout rebuilt at commit 5d03736, whose DEF is release 1.2's byte for
-byte: all 862 rules ran, with no marker, in 56 minutes and at most 22 GB.
-A fifth run (run R25, 2026-12-24) took the low-power revision alone, at
-eight jobs (``make drc-full-grade150lp DRC_FULL_JOBS=8``), on its layout
-rebuilt at commit 091a869 and at the release 1.3 commit 91ec330 to the
-same DEF, byte for byte (sha256 2f176602...24577e0): all 862 rules ran,
-with no marker, in 98.5 minutes (extra group 0 alone 84 minutes) and at
-most 21 GB. The full deck has run to the end with no marker on the
-release 1.2 layouts of the base, the production stepping and the grade
-and on the release 1.3 layout of the low-power revision. It has not run on
-the release 1.4 layouts, whose DEF sha256 begins with 8501fd9ad9fecb05
-(base), 7f3b99a2c6613aa3 (production), 12ca8249a8b11cb6 (grade) and
-6e5414c3ee178f1c (low-power).
+set. On release 1.4's layouts all 862 rules of the kit's deck, the extra
+rules included, ran to the end with no marker on every revision, as the
+table below gives (R33). Two decks side by side at four jobs each, with
+the hand-off runs beside them, took up to 41 GB of the machine's 47.
+
+.. table:: Full DRC deck on release 1.4
+
+   ==========  ==================  ====  ========  =======
+   Revision    DEF sha256 begins   Jobs  Time      Markers
+   ==========  ==================  ====  ========  =======
+   base        8501fd9ad9fecb05    4     3,528 s   0
+   production  7f3b99a2c6613aa3    4     3,162 s   0
+   grade       12ca8249a8b11cb6    8     3,091 s   0
+   low-power   6e5414c3ee178f1c    4     3,166 s   0
+   ==========  ==================  ====  ========  =======
 
 11. 150 MHz speed grade
 =======================

@@ -65,6 +65,10 @@ standard-cell area without macros (1.063 mm2).
    R31   ECO, release           +0.351 ns    0          +0.055 ns  n/a             0 router, 0 deck    2.321 mm2
    R31   grade, release         +0.348 ns    0          +0.075 ns  27 edges        0 router, 0 deck    2.345 mm2
    R31   low-power, release     +0.067 ns    0          +0.072 ns  22 edges        0 router, 0 deck    2.305 mm2
+   R33   base, full DRC deck    n/a          n/a        n/a        n/a             0 deck, 862 rules   2.320 mm2
+   R33   ECO, full DRC deck     n/a          n/a        n/a        n/a             0 deck, 862 rules   2.321 mm2
+   R33   grade, full DRC deck   n/a          n/a        n/a        n/a             0 deck, 862 rules   2.345 mm2
+   R33   low-power, full DRC    n/a          n/a        n/a        n/a             0 deck, 862 rules   2.305 mm2
    ====  =====================  ===========  =========  =========  ==============  ==================  ==========
 
 R07, R09, R17 and R21 are studies and have no row (R21 is the grade's
@@ -84,7 +88,12 @@ four runs the Liberty arc check read. R30 is release 1.4's three RTL
 faults with their tests and the four layouts rebuilt from the mended RTL
 (flow figures, cell area from the sign-off command), and R31 the release
 run of all four at commit 801ffa7 (release 1.4). R32 is CI's test command
-timed again from a clean checkout (no row). R14 is the base layout
+timed again from a clean checkout (no row). R33 is release 1.4's layouts
+rebuilt to the same DEFs at commit 774628b, their hand-off views with
+parasitics equal to sign-off's against the sign-off runs of R31, the
+UPDATES unit test, the ECO hold comparison and the kit's full DRC deck on
+all four, and R34 CI's test command from a clean checkout of commit
+a2cd569 with the unit test step (no row). R14 is the base layout
 timed by sign-off at the grade's 6.667 ns. R15 is the grade at 6.667 ns
 with 60 ps of hold uncertainty. R16a and R16b are the production ECO
 without loss of hold margin, on the base of R12 and on the base rebuilt

@@ -149,10 +149,27 @@ Full DRC deck
       gds/cells   0 cells differ between the GDS and the database
       deck        ran 862 KLayout rules
 
-Every marker database (main rules front and back end, wells, extra groups
-0 to 5) holds no item. The low-power run, started beside it, was stopped
-after 20 minutes when the machine's memory reached 41 of 47 GB with the
-hand-off runs, and was started again later.
+The other three revisions followed, the production stepping and the
+low-power revision side by side at four jobs each, then the grade at
+eight jobs while CI's test command ran beside it (run R34). The
+low-power run's first start, beside the base, was stopped after
+20 minutes when the machine's memory reached 41 of 47 GB with the
+hand-off runs, and was started again.
+
+.. table:: Full DRC deck on release 1.4's layouts
+
+   ==========  ==================  ====  ========  =======
+   Revision    DEF sha256 begins   Jobs  Time      Markers
+   ==========  ==================  ====  ========  =======
+   base        8501fd9ad9fecb05    4     3,528 s   0
+   production  7f3b99a2c6613aa3    4     3,162 s   0
+   grade       12ca8249a8b11cb6    8     3,091 s   0
+   low-power   6e5414c3ee178f1c    4     3,166 s   0
+   ==========  ==================  ====  ========  =======
+
+In every run all 862 rules ran, no shape or cell differs between the GDS
+and the database, and every marker database (main rules front and back
+end, wells, extra groups 0 to 5) holds no item.
 
 ECO hold comparison
 ===================

@@ -69,6 +69,12 @@ lowpower-unit-equivalence`, part of its sign-off target, run R31).
   bridge crossings of mode shift read as in sign-off, and no endpoint
   among sign-off's 1,000 worst of any mode, corner and check is
   optimistic (run R33, integration notes, section 8).
+- The release runs check the kit's main DRC rules only, for run time. The
+  kit's full deck, extra rules included (862 rules), ran to the end with
+  no marker on all four layouts of release 1.4 (`make drc-full`, `make
+  drc-full-grade150`, `make drc-full-grade150lp`, run R33). Density is not
+  checked, since the block carries no fill, and the SRAM macros are the
+  kit's and are not checked inside.
 - `make liberty-arcs` compares every port of each model with its worst
   slack in the sign-off run's own timing (integration notes, section 8).
   On the four runs of R31, with the views of R33, it ran to the end and
@@ -84,15 +90,6 @@ Still open, with their reasons:
 - The block carries no metal fill. Every routing layer is under the kit's
   density minimum before fill (Metal1 30.8%, Metal2 16.1%, against 35%),
   which the chip's fill must cover (integration notes, section 9).
-- The release runs check the kit's main DRC rules only. The kit's full
-  deck, extra rules included (862 rules), has not run on release 1.4's
-  layouts, which are all new; it needs about an hour or more for each
-  revision alone on the machine (`make drc-full-base`, `make
-  drc-full-production`, `make drc-full-grade150`, `make
-  drc-full-grade150lp`). On the layouts of releases 1.2 and 1.3 it ran to
-  the end with no marker on all four revisions (runs R20, R22, R25).
-  Density is not checked, since the block carries no fill (above), and
-  the SRAM macros are the kit's and are not checked inside.
 - A trim change by a multiple of 4 is not detected by the bank's 2-bit tag,
   so samples from before it can be combined with newer ones. Run R09 bounds
   the error (interface section 6.1), and a reviewed 3-bit format was
@@ -165,7 +162,7 @@ run's timing, port by port (integration notes, section 4).
 | vector bus latency | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
 | throughput | 8 edges per channel-cycle, 4 updates per cycle | 8.000 and 4.000 | same | same | same |
 | size | about 95,000 cells, 12 SRAMs | 96,635 synthesized cells, 12 macros | same netlist plus 187 cells | 96,953 synthesized cells, 12 macros | 90,120 synthesized cells (no hold multiplexers on 2,944 gated flops), 12 macros |
-| DRC, LVS | clean | clean (kit's main rules) | clean (kit's main rules) | clean (kit's main rules) | clean (kit's main rules) |
+| DRC, LVS | clean | clean (kit's main rules; full deck, run R33) | clean (same) | clean (same) | clean (same) |
 | equivalence | to the RTL | checker: full proof; sign-off `rtl`: all but 76 of 62,180 points proved | checker: full proof; sign-off `rtl`: all but 76 of 62,180 points proved | checker: full proof; sign-off `rtl`: all but 72 of 62,180 points proved | checker: full proof against the patched RTL; sign-off `rtl`: all but 73 of 62,180 points proved |
 | power (workload) | low-power grade at most 115.5 mW; others none | 115.49 mW | 115.47 mW | 131.63 mW | 110.45 mW, goal at most 115.5 mW |
 
@@ -204,7 +201,9 @@ them in it. `make ci-grades` runs their flows through routing with their
 router markers and slack, and `make signoff` alone runs them in every
 sign-off. Without them, CI took about 1,160 s (19 minutes, 12 steps
 passed) from a clean clone of commit c59f78e with an empty HOME and the
-machine otherwise idle (run R32), within its 30-minute aim.
+machine otherwise idle (run R32), within its 30-minute aim, and 1,109 s
+(13 steps passed, the unit test step added) from a clean clone of commit
+a2cd569 with the kit's full DRC deck running beside it (run R34).
 `make signoff` rebuilds the base, the production
 stepping, the grade and its low-power revision and runs the whole sign-off
 and the project's own checks on each (`SIGNOFF_FLAGS=--record` or
