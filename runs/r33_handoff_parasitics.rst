@@ -191,3 +191,13 @@ R31:
 The largest loss is 157 ps, on a scan input of channel 5's offset register
 (+0.304 to +0.147 ns), and the lowest endpoint that lost slack is grid 4's
 SRAM address bit 5 (+0.0885 to +0.0730 ns).
+
+Released RTL against the low-power netlist
+==========================================
+
+``make lowpower-rtl-equivalence`` ran once on release 1.4's low-power
+netlist, with both resets held for 4 ticks, as in its last try of R23.
+The equivalence checker used up its 30-minute wall budget and gave no
+answer (exit 2 after 1,793 s), so the target fails, as on release 1.3.
+The two patched units stay proven equal to the released ones unit by unit
+(``make lowpower-unit-equivalence``, R31).

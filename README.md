@@ -117,8 +117,9 @@ Still open, with their reasons:
   All have free tracks, and detailed routing is clean.
 - The released RTL against the low-power revision's whole netlist was
   undecided by the equivalence checker on release 1.3 (`make
-  lowpower-rtl-equivalence`, three tries, exit 2, run R23), and it has not
-  been tried on release 1.4. The patch changes two units, and each
+  lowpower-rtl-equivalence`, three tries, exit 2, run R23), and again on
+  release 1.4's, where it used up its 30-minute budget (exit 2, 1,793 s,
+  run R33). The patch changes two units, and each
   patched unit is proven equal to the released one from its reset on
   (`make lowpower-unit-equivalence`, with a reset release taken as settled
   at the clock edge, which sign-off's recovery and removal checks cover);
