@@ -22,6 +22,10 @@ VECTOR_BITS = 320
 
 DEFAULT_OUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
+# Cases in a folder of their own beside the main one, with the file name
+# that the bench's run replays from a folder given by +cases
+OWN_FOLDERS = {"grid_buffer": "cases_grid_buffer"}
+
 
 # ===========================================================================
 # case builder
@@ -30,8 +34,9 @@ DEFAULT_OUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "te
 class CaseBuilder:
     """Runs the model one cycle per line and keeps the lines of one case."""
 
-    def __init__(self, name, writes=(), seed=1):
+    def __init__(self, name, writes=(), seed=1, stem=None):
         self.name = name
+        self.stem = stem or name
         self.rng = random.Random(seed)
         self.writes = list(writes)
         if all(address != CTRL for address, _ in self.writes):
@@ -132,7 +137,7 @@ class CaseBuilder:
         return dict(self.reads)[grid_address(channel, ctx)]
 
     def save(self, folder):
-        base = os.path.join(folder, self.name)
+        base = os.path.join(folder, self.stem)
         with open(base + ".cfg", "w") as handle:
             handle.writelines("W %04X %08X\n" % (address, data) for address, data in self.writes)
         with open(base + ".in.hex", "w") as handle:
@@ -383,6 +388,122 @@ def case_grid():
     require(case, case.events(), {"grid.defer": 20, "grid.substitute": 10, "grid.buffer_merge": 5,
                                   "grid.buffer_two": 5, "bank.rise_fall_back_to_back": 100})
     case.outcomes = outcomes
+    return case
+
+
+# ===========================================================================
+# write buffer order
+# ===========================================================================
+
+# Each experiment sends three or four trim requests to one grid on
+# consecutive cycles R, R+1, R+2 (R+3). Port A reads word A, newly, as A waits
+# alone in the buffer, so A is deferred and B joins it. A is written next, C
+# arrives behind B, and port A then reads word B, newly, so B must wait and C,
+# the younger entry, is written first (6.3). Between the two reads port A
+# reads the filler, word A again (A then substitutes) or word C. With ABA
+# the third request is the other trim of word A, with ABCB the fourth, the
+# other trim of B, merges into the waiting B, and with ABCD it takes the
+# second entry behind B.
+# "hold" keeps port A on word B afterwards, so B substitutes when written.
+BUFFER_EXPERIMENTS = [
+    ((RISE, FALL, RISE), "ABC", "-", False),
+    ((FALL, RISE, FALL), "ABC", "A", False),
+    ((RISE, RISE, RISE), "ABC", "C", False),
+    ((RISE, FALL, FALL), "ABA", "-", False),
+    ((RISE, FALL, RISE, RISE), "ABCB", "-", False),
+    ((FALL, FALL, FALL, FALL), "ABCD", "-", False),
+    ((RISE, FALL, RISE), "ABC", "-", True),
+    ((FALL, RISE, FALL), "ABC", "C", True),
+]
+BUFFER_SPAN = 48
+BUFFER_FILLER = 0x10
+
+
+def buffer_plan(experiment):
+    """Channel, first cycle and words of one experiment. Even channels run
+    first and odd channels second, so each bank serves one channel at a time
+    and pops its requests back to back."""
+    channel = 2 * (experiment % 4) + experiment // 4
+    start = 4 + (experiment // 4) * BUFFER_SPAN
+    words = {name: 0x20 + 4 * experiment + index for index, name in enumerate("ABCD")}
+    return channel, start, words
+
+
+def build_grid_buffer(arrivals):
+    """The case, with port A's reads placed around the given arrival cycles
+    (None: filler only, to find the arrivals)."""
+    case = CaseBuilder("grid_buffer", seed=15, stem="grid")
+    plan_ctx = {}
+    plan_edges = {}
+    for number, (polarities, names, between, hold) in enumerate(BUFFER_EXPERIMENTS):
+        channel, start, words = buffer_plan(number)
+        for index, (polarity, name) in enumerate(zip(polarities, names)):
+            # one bundle of eight edges, paired with word name, triggers one request
+            plan_ctx[channel, start + index] = words[name]
+            residual = (3 + number + index) * (1 if polarity == RISE else -1)
+            plan_edges.setdefault(start + index + EDGE_DELAY, []).extend(
+                (channel, lane, polarity, residual) for lane in range(LANES))
+        if arrivals is None:
+            continue
+        first = arrivals[number]
+        plan_ctx[channel, first - 1] = BUFFER_FILLER
+        plan_ctx[channel, first] = words["A"]
+        plan_ctx[channel, first + 1] = words[between] if between != "-" else BUFFER_FILLER
+        plan_ctx[channel, first + 2] = words["B"]
+        for cycle in range(first + 3, first + 7):
+            plan_ctx[channel, cycle] = words["B"] if hold else BUFFER_FILLER
+        # every word of the experiment on the trim outputs, three cycles each
+        for index, name in enumerate(sorted(set(names))):
+            for cycle in range(3):
+                plan_ctx[channel, first + 10 + 3 * index + cycle] = words[name]
+    length = 4 + 2 * BUFFER_SPAN + 8
+    for cycle in range(length):
+        ctx = [plan_ctx.get((channel, cycle), BUFFER_FILLER) for channel in range(CHANNELS)]
+        case.cycle(ctx, plan_edges.get(cycle, ()))
+    case.finish()
+    return case
+
+
+def case_grid_buffer():
+    # first pass: when each experiment's requests enter the write buffer
+    probe = build_grid_buffer(None)
+    log = [(cycle - probe.first_cycle, channel, polarity, ctx, value)
+           for cycle, channel, polarity, ctx, value in probe.core.request_log]
+    arrivals = []
+    for number, (polarities, names, _, _) in enumerate(BUFFER_EXPERIMENTS):
+        channel, start, words = buffer_plan(number)
+        requests = [entry for entry in log if entry[1] == channel]
+        expected = [(polarity, words[name]) for polarity, name in zip(polarities, names)]
+        assert [entry[2:4] for entry in requests] == expected, "grid_buffer: requests %r" % requests
+        cycles = [entry[0] for entry in requests]
+        assert cycles == list(range(cycles[0], cycles[0] + len(cycles))), \
+            "grid_buffer: requests of channel %d not back to back: %r" % (channel, cycles)
+        # the last read of the experiment's words ends within its span
+        assert cycles[0] + 10 + 3 * len(set(names)) <= start + BUFFER_SPAN, \
+            "grid_buffer: experiment %d too long" % number
+        arrivals.append(cycles[0])
+
+    # second pass with port A's reads placed
+    case = build_grid_buffer(arrivals)
+    log = [(cycle - case.first_cycle, channel, polarity, ctx, value)
+           for cycle, channel, polarity, ctx, value in case.core.request_log]
+    probe_cycles = [cycle - probe.first_cycle for cycle, *_ in probe.core.request_log]
+    assert [entry[0] for entry in log] == probe_cycles, "grid_buffer: the reads moved a request"
+
+    # every request shows in the grid: a lost write leaves its byte at 0x80
+    last = {}
+    for _, channel, polarity, ctx, value in log:
+        assert value != 0x80, "grid_buffer: request of value 0x80"
+        last[channel, ctx, polarity] = value
+    for (channel, ctx, polarity), value in last.items():
+        byte = (case.grid_word(channel, ctx) >> (8 * polarity)) & 0xFF
+        assert byte == value, "grid_buffer: channel %d word %02X reads %02X, not %02X" % (
+            channel, ctx, byte, value)
+    events = case.events()
+    # A and B deferred in each, A substituting once, B in both held ones
+    require(case, events, {"grid.younger_first": len(BUFFER_EXPERIMENTS),
+                           "grid.defer": 2 * len(BUFFER_EXPERIMENTS),
+                           "grid.substitute": 3, "grid.buffer_merge": 1})
     return case
 
 
@@ -919,6 +1040,7 @@ CASES = {
     "step": case_step,
     "step_group": case_step_group,
     "grid": case_grid,
+    "grid_buffer": case_grid_buffer,
     "queue": case_queue,
     "queue_slots": case_queue_slots,
     "order": case_order,
@@ -934,7 +1056,8 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the model.")
     parser.add_argument("names", nargs="*", help="cases to write (all by default)")
-    parser.add_argument("--out", default=DEFAULT_OUT, help="case folder")
+    parser.add_argument("--out", default=DEFAULT_OUT,
+                        help="case folder; a case with a folder of its own is written beside it")
     parser.add_argument("--events", action="store_true", help="list the model events of each case")
     args = parser.parse_args()
 
@@ -942,12 +1065,14 @@ def main():
     unknown = [name for name in names if name not in CASES]
     if unknown:
         parser.error("unknown case: " + ", ".join(unknown))
-    os.makedirs(args.out, exist_ok=True)
-
     total = 0
     for name in names:
         case = CASES[name]()
-        size = case.save(args.out)
+        folder = args.out
+        if name in OWN_FOLDERS:
+            folder = os.path.join(os.path.dirname(os.path.normpath(args.out)), OWN_FOLDERS[name])
+        os.makedirs(folder, exist_ok=True)
+        size = case.save(folder)
         total += size
         print("%-11s %5d cycles %5d reads %8d bytes" % (name, case.now, len(case.reads), size))
         if args.events:
