@@ -16,7 +16,7 @@ CI_DIR         := $(BUILD)/ci
 # over the 35 minutes that allow them in it. `make ci-grades` runs them
 # with the same summary, and `make signoff` runs both flows and the same
 # router-marker and slack checks.
-CI_STEPS        := docs model function units flow routed layout early floorplan equivalence production density handoff
+CI_STEPS        := docs model function units mutants flow routed layout early floorplan equivalence production density handoff
 CI_GRADE_STEPS  := grade lowpower
 
 .PHONY: ci ci-grades $(addprefix ci-,$(CI_STEPS) $(CI_GRADE_STEPS))
@@ -68,6 +68,12 @@ ci-units: lp-rtl
 	$(MAKE) --no-print-directory unit-updates unit-updates-mutant
 	$(MAKE) --no-print-directory unit-updates unit-updates-mutant \
 	    CHAN_REGS_RTL=$(LP_RTL)/ecs_chan_regs.sv UNIT_DIR=$(BUILD)/units/lp
+
+# The top-level bench's runs that the sign-off command's bench does not
+# hold (it takes at most 12), each on the RTL and on a one-line fault of it
+# that the run must show at the ports (tools/sim.mk)
+ci-mutants:
+	$(MAKE) --no-print-directory bench-mutants
 
 # The flow at full size through detailed routing and the GDS
 ci-flow:

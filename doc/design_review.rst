@@ -248,7 +248,8 @@ mended RTL. A reading of the specification for verification found one false
 statement and six gaps, which needed no change to the design. The release
 run of the mended layouts left two new findings (DF-5, DF-6), both answered
 in run R33, and a later reading of the specification one more false
-statement (DF-7).
+statement (DF-7). A one-line fault of the grid's write buffer then passed
+every test in CI (DF-8); the RTL was right and is unchanged.
 
 .. table:: Release 1.3 design faults
 
@@ -290,4 +291,9 @@ statement (DF-7).
                       which no port shows; counted where a write lands    a bank or grid takes the access within seven.
                       or a grid takes the access, the bound of four
                       cycles was false.
+   DF-8   medium      No case made a grid write the younger of two        Case grid_buffer: eight experiments in which port   ``make bench-mutants`` (CI step
+                      waiting entries first (6.3), so a write buffer      A newly reads the older entry's word, and every     ``mutants``): passes on the RTL and fails
+                      that never wrote the younger entry while the older  request must reach its grid word. The sign-off      at the trim outputs and in 8 final reads
+                      one waited passed every test, and its trim was      command's bench is full at 12 runs, so the case is  with that fault applied as a patch (run
+                      lost.                                               a run of ``make bench`` and CI.                     R35)
    =====  ==========  ==================================================  ==================================================  ===========================================

@@ -93,7 +93,10 @@ rebuilt to the same DEFs at commit 774628b, their hand-off views with
 parasitics equal to sign-off's against the sign-off runs of R31, the
 UPDATES unit test, the ECO hold comparison and the kit's full DRC deck on
 all four, and R34 CI's test command from a clean checkout of commit
-a2cd569 with the unit test step (no row). R14 is the base layout
+a2cd569 with the unit test step (no row). R35 is the write buffer order
+case, its runs on the RTL and on a fault of the write buffer that it shows
+at the ports, and CI's test command with the step that runs them (no
+row). R14 is the base layout
 timed by sign-off at the grade's 6.667 ns. R15 is the grade at 6.667 ns
 with 60 ps of hold uncertainty. R16a and R16b are the production ECO
 without loss of hold margin, on the base of R12 and on the base rebuilt

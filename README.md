@@ -107,6 +107,17 @@ Still open, with their reasons:
   (`make unit-updates-mutant`; both in CI step `units`, run R33). The
   sign-off command's check runs only the top-level testbench and still
   counts the mutant as a survivor.
+- The sign-off command's bench takes at most 12 runs, and the testbench's
+  12 runs fill it. The write buffer order case, in which port A's read
+  makes the older of two waiting grid writes wait so that the younger is
+  written first (interface section 6.3), is a thirteenth run (`grid` with
+  `+cases=tests/cases_grid_buffer`). It runs in `make bench`, in `make
+  bench-sim` and in CI step `mutants` (`make bench-mutants`, the
+  simulator), where it passes on the RTL and fails at the trim outputs and
+  in the final reads on a fault that never writes the younger entry
+  (`tests/mutants/grid_writable1.patch`, run R35), but not in the sign-off
+  command's bench, coverage or mutation checks, whose figures above are
+  without it.
 - Two mutants survive the sign-off command's mutation check and change
   nothing at the ports: a grid's AHB wait counter without reset, proven
   equivalent for its grid, and channel 6's fall trim delay line without
@@ -187,7 +198,9 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the README's Markdown table and link check, the reference model's checks, the sign-off command's lock, design,
 bench, coverage and mutation checks, the unit test of the channel
-registers' UPDATES count past 2^21 with its mutant, the flow at full size
+registers' UPDATES count past 2^21 with its mutant, the top-level bench's
+write buffer order run on the RTL and on a one-line fault of the grid's
+write buffer, which it must show at the ports, the flow at full size
 through routing,
 the layout checks, the early sign-off check of the placed layout, the
 floorplan and scan check, the equivalence proof of the last netlist, the
@@ -211,6 +224,7 @@ and the project's own checks on each (`SIGNOFF_FLAGS=--record` or
 `--release` passes to every sign-off run). `make handoff` writes the hand-off views of all four to
 `build/handoff/`, and `make handoff-compare`, after `make signoff`, reads
 them back endpoint by endpoint against the sign-off runs. Other targets: `make bench` (testbench in Verilator),
+`make bench-mutants` (CI step `mutants`), `make bench-mutants-selftest`,
 `make bench-sim` (the simulator), `make xcheck`, `make scan-sim`,
 `make equivalence`, `make synth`, `make place`, `make route`, `make final`,
 `make production`, `make grade`, `make grade-profile`, `make clock-report`,
