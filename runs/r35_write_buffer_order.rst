@@ -107,3 +107,35 @@ bench keeps the testbench's 12 runs, so its bench, coverage and mutation
 figures are without the case, and the case runs in ``make bench``,
 ``make bench-sim`` and CI step ``mutants``, which runs ``make
 bench-mutants``.
+
+6. CI from a clean clone
+========================
+
+A clean clone of commit 2f5d503, with an empty build folder, ran
+``.ci/run`` with an empty HOME from 08:32 to 09:14 UTC on 2026-12-26, with
+nothing else running. All 14 steps passed in 2,543 s, over the 30 minutes
+that CI aims at. The new step took 2 s; every other step ran 1.3 to 2.7
+times as long as in run R34 on this session's machine (15 threads, Intel
+Xeon at 2.00 GHz), and the flow built the same base DEF as release 1.4
+(SHA-256 beginning 8501fd9ad9fecb05).
+
+.. table:: Step times against run R34
+
+   ================  ======  ======
+   Step              R34     R35
+   ================  ======  ======
+   ci-docs           1 s     2 s
+   ci-model          0 s     1 s
+   ci-function       258 s   333 s
+   ci-units          1 s     2 s
+   ci-mutants        n/a     2 s
+   ci-flow           167 s   397 s
+   ci-routed         1 s     6 s
+   ci-layout         456 s   1,247 s
+   ci-early          98 s    237 s
+   ci-floorplan      7 s     19 s
+   ci-equivalence    21 s    41 s
+   ci-production     96 s    249 s
+   ci-density        2 s     4 s
+   ci-handoff        1 s     3 s
+   ================  ======  ======

@@ -118,6 +118,9 @@ Still open, with their reasons:
   (`tests/mutants/grid_writable1.patch`, run R35), but not in the sign-off
   command's bench, coverage or mutation checks, whose figures above are
   without it.
+- CI's last clean-clone run took 2,543 s, over its 30-minute aim, on a
+  machine that ran the same steps 1.3 to 2.7 times as long as the run
+  before it (run R35).
 - Two mutants survive the sign-off command's mutation check and change
   nothing at the ports: a grid's AHB wait counter without reset, proven
   equivalent for its grid, and channel 6's fall trim delay line without
@@ -217,7 +220,11 @@ sign-off. Without them, CI took about 1,160 s (19 minutes, 12 steps
 passed) from a clean clone of commit c59f78e with an empty HOME and the
 machine otherwise idle (run R32), within its 30-minute aim, and 1,109 s
 (13 steps passed, the unit test step added) from a clean clone of commit
-a2cd569 with the kit's full DRC deck running beside it (run R34).
+a2cd569 with the kit's full DRC deck running beside it (run R34). From a
+clean clone of commit 2f5d503, with the step `mutants` added (2 s), all 14
+steps passed in 2,543 s (42 minutes) on a machine on which every other
+step ran 1.3 to 2.7 times as long as in R34, over the 30-minute aim (run
+R35).
 `make signoff` rebuilds the base, the production
 stepping, the grade and its low-power revision and runs the whole sign-off
 and the project's own checks on each (`SIGNOFF_FLAGS=--record` or
